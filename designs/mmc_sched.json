@@ -2,6 +2,7 @@
   "top": "mmc_sched",
   "files": [
     "rtl/mmc_pkg.sv",
+    "rtl/mmc_clock_gate.sv",
     "rtl/mmc_sched_die.sv",
     "rtl/mmc_sched_dispatch.sv",
     "rtl/mmc_sched_fifo.sv",
@@ -28,6 +29,7 @@
   "bench": {
     "top": "mmc_sched_tb",
     "files": [
+      "tests/models/ICGx1_ASAP7_75t_R.sv",
       "tests/mmc_sched_tb.sv"
     ],
     "inc": [],

@@ -319,6 +319,7 @@ module mmc_sched
     mmc_sched_lane u_lane (
       .clk           (clk),
       .rst_n         (reset_n),
+      .test_mode     (test_mode),
       .remap_ce      (remap_ce[lane]),
       .remap_we      (remap_we[lane]),
       .remap_addr    (remap_addr),

@@ -7,6 +7,7 @@ module mmc_sched_lane
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
 
   // ---------------------------------------------------------------- remap macro port
   input  logic                       remap_ce,
@@ -238,6 +239,7 @@ module mmc_sched_lane
   mmc_sram_64x28 u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .ce           (port_ce),
     .we           (port_we),
     .addr         (port_addr),

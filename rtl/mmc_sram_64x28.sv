@@ -5,6 +5,7 @@
 module mmc_sram_64x28 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
 
   // ---------------------------------------------------------------- functional port
   input  logic            ce,
@@ -31,6 +32,7 @@ module mmc_sram_64x28 (
   logic [27:0]     pattern_word;
   logic [27:0]     expect_word;
   logic            check;
+  logic            macro_clk;
 
   // collar muxes
   // Every macro input comes from a register through this mux only, so the
@@ -44,8 +46,18 @@ module mmc_sram_64x28 (
   assign addr_in = bist_run ? bist_addr : addr;
   assign wd_in   = bist_run ? pattern_word : wdata;
 
+  // The macro's clock pin draws its power on every edge, enabled or not, so
+  // the macro is clocked only in cycles that access it. test_mode opens the
+  // gate for scan.
+  mmc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce_in),
+    .test_enable (test_mode),
+    .gclk        (macro_clk)
+  );
+
   fakeram7_64x28 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_in),
     .we_in   (we_in),
     .addr_in (addr_in),

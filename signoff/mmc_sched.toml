@@ -67,8 +67,8 @@ model = ["tests/models/fakeram7_64x28.sv"]
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "unread_input"
-names  = ["ch*_cpl_status[1]", "ch*_cpl_status[2]", "ch*_cpl_status[3]", "ch*_cpl_status[4]", "ch*_cpl_status[5]", "ch*_cpl_status[7]", "test_mode"]
-reason = "a status byte carries ready in bit 6 and fail in bit 0, and its other bits mean nothing to the scheduler; the scheduler has no clock gate, so test_mode reaches nothing"
+names  = ["ch*_cpl_status[1]", "ch*_cpl_status[2]", "ch*_cpl_status[3]", "ch*_cpl_status[4]", "ch*_cpl_status[5]", "ch*_cpl_status[7]"]
+reason = "a status byte carries ready in bit 6 and fail in bit 0, and its other bits mean nothing to the scheduler"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
