@@ -99,8 +99,14 @@ PIN_PITCH_LEAST = 0.144
 # ============================================================================
 
 GRID = {
+    # A partition is fed only at its M6 pins, so its drop is set by the M5
+    # straps and the M5 to M6 vias that carry each row's current up. Straps
+    # of 0.12 um at a 4.32 um pitch dropped 0.41% in the channel and 1.05% in
+    # the scheduler against 0.3%; at 2.16 um they dropped 0.22% and 0.29%,
+    # and 0.216 um straps, with two cuts to each M6 strap, 0.16% and 0.19%
+    # (runs/ir_partition.rst).
     "partition": {
-        "M5": {"width": 0.120, "spacing": 0.072, "pitch": 4.32, "offset": 1.08},
+        "M5": {"width": 0.216, "spacing": 0.072, "pitch": 2.16, "offset": 1.08},
         "M6": {"width": 0.288, "spacing": 0.096, "pitch": 4.32, "offset": 1.08},
     },
     "top": {
