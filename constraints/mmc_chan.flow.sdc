@@ -84,8 +84,11 @@ set_output_delay {*}$core -max 864 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
 # test_mode and scan_en stay free here, so that the shift paths between
-# chained flip-flops get their hold repair at the functional clock. Paths
-# that start at the test inputs toggle only in scan shift at 100 MHz: they
-# get the shift period for setup, and their hold stays at the launch edge.
-set_multicycle_path 9 -setup -from $test_inputs
-set_multicycle_path 8 -hold  -from $test_inputs
+# chained flip-flops get their hold repair at the functional clock. These two
+# change only in scan shift at 100 MHz, and every mode of sign-off holds them
+# constant: paths from them get the shift period for setup, and their hold
+# stays at the launch edge. scan_in* keeps one core cycle, as in the modes'
+# SDC, which time the scan inputs in one cycle at every clock.
+set scan_controls [get_ports {test_mode scan_en}]
+set_multicycle_path 9 -setup -from $scan_controls
+set_multicycle_path 8 -hold  -from $scan_controls

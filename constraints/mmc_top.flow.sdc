@@ -69,12 +69,14 @@ set_output_delay {*}$core -max 445 $test_outputs
 set_output_delay {*}$core -min 0   $test_outputs
 
 # test_mode and scan_en stay free here, so that the shift paths between
-# chained flip-flops get their hold repair at the functional clock. Paths
-# that start at the test inputs toggle only in scan shift at 100 MHz: they
-# get the shift period for setup, and their hold stays at the launch edge.
-set scan_inputs [get_ports {test_mode scan_en scan_in*}]
-set_multicycle_path 9 -setup -from $scan_inputs
-set_multicycle_path 8 -hold  -from $scan_inputs
+# chained flip-flops get their hold repair at the functional clock. These two
+# change only in scan shift at 100 MHz, and every mode of sign-off holds them
+# constant: paths from them get the shift period for setup, and their hold
+# stays at the launch edge. scan_in* keeps one core cycle, as in the modes'
+# SDC, so that repair buffers the long scan input routes to the far tiles.
+set scan_controls [get_ports {test_mode scan_en}]
+set_multicycle_path 9 -setup -from $scan_controls
+set_multicycle_path 8 -hold  -from $scan_controls
 
 # ============================================================================
 # Crossings
@@ -93,3 +95,8 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# The two scan controls above also reach the APB registers, where the bound
+# between the clocks would outrank their multicycle path. In scan shift both
+# clocks run at 100 MHz, so they get the shift period there too.
+set_max_delay 10000 -from $scan_controls -to [get_clocks pclk]
