@@ -82,6 +82,11 @@ proc clock::pad_root {clock corner target tolerance cells} {
       }
     }
     if {$best_miss >= abs($mean - $target)} break
+    # A buffer that lands no nearer than half the tolerance only trades a
+    # shortfall for an excess, which repair then widens (the channel's tree
+    # went from 232.5 to 251.0 and then 253.3 ps against 242 +- 10), so it is
+    # added only while the tree is outside the tolerance.
+    if {$best_miss > $tolerance / 2.0 && abs($mean - $target) <= $tolerance} break
     set buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell $best -location $location \
                   -buffer_name ${clock}_pad -net_name ${clock}_pad]
     lappend buffers $buffer
