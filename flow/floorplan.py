@@ -44,6 +44,7 @@ TILE_MARGIN = 1.08            # die edge to core edge inside a partition
 TILE_GAP = 9.936              # between tiles, 23 block steps
 TOP_MARGIN = 2.16
 STRIP_HEIGHT = 20.52          # top strip above the row of tiles, 76 rows
+SOUTH_STRIP = 2.16            # rows under the tiles for the PHY port buffers
 WEST_CHANNEL = 9.936          # wires only, between the west pins and u_chan0
 MACRO_CHANNEL = 18.0          # between macro columns: 14 um of rows and two halos
 MACRO_HALO = 2.0
@@ -293,7 +294,10 @@ def top(build):
     # The west pins reach the strip through a channel beside u_chan0, outside
     # the core, so that it holds no rows.
     x = TOP_MARGIN + WEST_CHANNEL
-    y = TOP_MARGIN
+    # The PHY ports lie under their tiles. Sign-off wants a buffer at each
+    # port, so one block step of rows runs under the tiles: four rows stay
+    # free of the tiles' halo, next to the ports and their partition pins.
+    y = round(TOP_MARGIN + SOUTH_STRIP, 3)
     core_x0 = round(x, 3)
     blocks = []
     gaps = []
@@ -306,7 +310,7 @@ def top(build):
             gaps.append([round(x, 3), y, round(x + TILE_GAP, 3), y + TILE_HEIGHT])
             x += TILE_GAP
     core_x1 = round(x, 3)
-    core_y1 = round(TOP_MARGIN + TILE_HEIGHT + STRIP_HEIGHT, 3)
+    core_y1 = round(TOP_MARGIN + SOUTH_STRIP + TILE_HEIGHT + STRIP_HEIGHT, 3)
     die = (round(core_x1 + TOP_MARGIN, 3), round(core_y1 + TOP_MARGIN, 3))
     grid = {layer: dict(spec) for layer, spec in GRID["top"].items()}
     grid["M9"]["offset"] = m9_offset((0.0, 0.0, die[0], die[1]), core_x0)
@@ -319,7 +323,8 @@ def top(build):
         "level": "mmc_top",
         "die": [0.0, 0.0, die[0], die[1]],
         "core": [core_x0, TOP_MARGIN, core_x1, core_y1],
-        "sizing": {"strip_height_um": STRIP_HEIGHT, "gap_um": TILE_GAP, "west_channel_um": WEST_CHANNEL,
+        "sizing": {"strip_height_um": STRIP_HEIGHT, "south_strip_um": SOUTH_STRIP, "gap_um": TILE_GAP,
+                   "west_channel_um": WEST_CHANNEL,
                    "tile_widths_um": widths},
         "macros": [],
         "blocks": blocks,

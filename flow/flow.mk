@@ -14,7 +14,7 @@ FLOW_SOURCES := rtl/mmc_pkg.sv $(filter-out rtl/mmc_pkg.sv,$(sort $(wildcard rtl
 # Hooks that every stage's session may read; the others are listed by the
 # stage that runs them, so that a later stage's hook reruns only that stage.
 FLOW_COMMON  := flow/common.mk tools/tools.mk flow/flow.mk \
-                $(addprefix $(FLOW_HOOKS)/,common.tcl dont_use.tcl feedthrough.tcl save.tcl)
+                $(addprefix $(FLOW_HOOKS)/,common.tcl dont_use.tcl save.tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -60,12 +60,13 @@ mmc_sched_CLOCK_TARGET := 230
 mmc_top_CLOCK_TARGET   := 480
 CLOCK_TOLERANCE        := 10
 
-# The tree step aims off the target by what extraction moved the first routed
+# The tree step aims off the target by what extraction moved the routed
 # trees from their estimate: a partition's registers 10 to 12 ps earlier, the
-# top's 3 ps later.
+# top's 14 ps earlier since its PHY ports have buffers in the south strip
+# (3 ps later before).
 mmc_chan_CLOCK_ROUTE_SHIFT  := 12
 mmc_sched_CLOCK_ROUTE_SHIFT := 12
-mmc_top_CLOCK_ROUTE_SHIFT   := -3
+mmc_top_CLOCK_ROUTE_SHIFT   := 14
 
 clock_settings = CLOCK_TARGET_PS=$($(1)_CLOCK_TARGET) CLOCK_TOLERANCE_PS=$(CLOCK_TOLERANCE) \
   CLOCK_ROUTE_SHIFT_PS=$($(1)_CLOCK_ROUTE_SHIFT) \

@@ -37,9 +37,3 @@ export PLACE_DENSITY   = 0.55
 
 # Signals up to M7, over the partitions; M8 and M9 carry the supply
 export MAX_ROUTING_LAYER = M7
-
-# ============================================================================
-# Ports
-# ============================================================================
-
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/hooks/feedthrough.tcl
