@@ -2,7 +2,7 @@
 # mmc_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/mmc_top.limits.toml"
+include = ["signoff/mmc_top.limits.toml", "signoff/mmc_top.sources.toml"]
 design = "designs/mmc_top.json"
 
 # The final run reads the partitions' routed views; a check on the placed top
