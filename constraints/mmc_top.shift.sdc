@@ -72,12 +72,19 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0    $apb_outputs
 
 # Test and BIST
-set test_inputs  [get_ports {test_mode scan_en scan_in* bist_mode}]
-set test_outputs [get_ports {scan_out* bist_done bist_fail}]
+set test_inputs  [get_ports -regexp {test_mode|scan_en|bist_mode|scan_in\[[1-9][0-9]*\]}]
+set test_outputs [get_ports -regexp {bist_done|bist_fail|scan_out\[[1-9][0-9]*\]}]
 set_input_delay  {*}$core -max 4000 $test_inputs
 set_input_delay  {*}$core -min 0   $test_inputs
 set_output_delay {*}$core -max 4000 $test_outputs
 set_output_delay {*}$core -min 0   $test_outputs
+
+# Scan chain 0 holds the APB registers, so its ports are timed against pclk,
+# which keeps their hold checks
+set_input_delay  {*}$apb -max 4000 [get_ports {scan_in[0]}]
+set_input_delay  {*}$apb -min 0    [get_ports {scan_in[0]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[0]}]
+set_output_delay {*}$apb -min 0    [get_ports {scan_out[0]}]
 
 # ============================================================================
 # Crossings

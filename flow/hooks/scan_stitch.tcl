@@ -114,8 +114,17 @@ for {set left [expr {$chain_count - [dict size $domains]}]} {$left > 0} {incr le
   dict incr shares $worst
 }
 
+# Domains take their chains in order of size, the smallest first, so the
+# top's APB registers (pclk) always form chain 0, whose ports the SDC times
+# against pclk.
+set order [lsort -command {apply {{a b} {
+  upvar 1 domains domains
+  expr {[llength [dict get $domains $a]] - [llength [dict get $domains $b]]}
+}}} [dict keys $domains]]
+
 set chains {}
-dict for {root flops} $domains {
+foreach root $order {
+  set flops [dict get $domains $root]
   set strips [dict get $shares $root]
   set by_x [lsort -integer -index 1 $flops]
   set count [llength $by_x]
