@@ -8,6 +8,7 @@
 
 FLOW_LEVELS  := mmc_chan mmc_sched mmc_top
 FLOW_PYTHON  ?= python3
+GDS_TOOL     ?= klayout
 FLOW_HOOKS   := flow/hooks
 FLOW_SOURCES := rtl/mmc_pkg.sv $(filter-out rtl/mmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -234,7 +235,7 @@ build/$(1)/route.done: build/$(1)/route.inputs
 build/$(1)/final.inputs: build/$(1)/route.done $(foreach block,$($(1)_PARTITIONS),build/$(block)/final.done) FORCE
 	@$$(call stage_inputs,$$(call stage_results,$(1))/5_route.odb flow/$(1)/config.mk $$(FLOW_COMMON) \
 	  constraints/$(1).flow.sdc $$(FLOW_HOOKS)/final_rc.tcl $$(FLOW_HOOKS)/clock.tcl $$(FLOW_HOOKS)/route_report.tcl \
-	  $(call level_routed_views,$(1)) $(foreach block,$($(1)_PARTITIONS),$(call stage_results,$(block))/6_final.gds), \
+	  flow/gds_prefix.py $(call level_routed_views,$(1)) $(foreach block,$($(1)_PARTITIONS),build/$(block)/final/6_final.gds), \
 	  $$(call clock_settings,$(1)),$$(call stage_results,$(1))/6_final.gds build/$(1)/final/6_final.def)
 
 build/$(1)/final.done: build/$(1)/final.inputs
@@ -242,6 +243,7 @@ build/$(1)/final.done: build/$(1)/final.inputs
 	$$(call run_flow,$(1),$(call level_routed_flow,$(1)) do-finish do-gds,build/$(1)/final/flow.log)
 	$$(call save_stage,$(1),6_final,final)
 	cp $$(call stage_results,$(1))/6_final.spef $$(call stage_results,$(1))/6_final.gds build/$(1)/final/
+	$(if $(filter $(1),$(mmc_top_PARTITIONS)),$$(GDS_TOOL) -b -r flow/gds_prefix.py -rd gds=build/$(1)/final/6_final.gds -rd prefix=$(1))
 	REPORT_ODB=$$(call stage_results,$(1))/6_final.odb REPORT_SDC=constraints/$(1).flow.sdc \
 	  REPORT_LIBS_WC='$$(KIT_LIBS_WC) $$(call level_routed_libs,$(1))' \
 	  REPORT_LIBS_BC='$$(KIT_LIBS_BC) $$(foreach macro,$($(1)_MACROS),$$(KIT_LIB_DIR)/$$(macro).lib) $$(foreach block,$($(1)_PARTITIONS),build/$$(block)/views/$$(block)_BC.lib)' \
