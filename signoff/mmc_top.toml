@@ -76,6 +76,36 @@ module = "mmc_bist_ctrl"
 text   = ["count != 16'hffff"]
 reason = "the cycle count saturates only when bist_mode is held for 65,535 cycles, while a pass ends after about 5,200"
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, and the interface specification (section on the APB port) has apb_paddr[1:0] ignored"
+
+# ---------------------------------------------------------------- crossings
+# The APB slave in the pclk domain and the registers in the clk domain meet
+# by a four-phase handshake, with address, data and result held in
+# registers while it runs (specification, section 4.1).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req", "u_regs.ack", "u_regs.busy", "u_regs.irq_level"]
+reason = "request and acknowledge of the handshake, the busy flag and the interrupt level, each a register that enters a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each raw reset clears only its reset synchronizers, whose outputs pass two more registers on their own clock (specification, section 4.2)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_write", "u_apb_slave.req_addr", "u_apb_slave.req_wdata"]
+reason = "held by the APB slave from the request until the acknowledge returns, and taken in the clk domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.error"]
+reason = "held by the registers from the acknowledge until the next request, and taken in the pclk domain only after the synchronized acknowledge"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
