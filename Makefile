@@ -32,10 +32,10 @@ check-placed:
 	$(MAKE) --no-print-directory -j 1 check-layout check-early
 	$(MAKE) --no-print-directory -j 1 scan-shift SCAN_STAGE=place
 
-# lock, design description and bench runs of each level
+# lock, design description, bench runs and their coverage of each level
 check-function:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$level.function || exit 1; \
 	done
 
