@@ -253,6 +253,11 @@ def trace_chains(components, pins, nets):
         master = components.get(inst, {}).get("master") or ""
         return re.match(r"(BUF|HB|INV)", master) is not None
 
+    # The AND with scan_en that stitching puts in front of each scan output
+    def is_out_gate(inst):
+        master = components.get(inst, {}).get("master") or ""
+        return master.startswith("AND2") and inst.startswith("scan_out_gate_")
+
     def next_stop(net):
         seen = set()
         frontier = [net]
@@ -268,6 +273,8 @@ def trace_chains(components, pins, nets):
                     return ("flop", inst)
             for inst, pin in loads[current]:
                 if inst != "PIN" and is_repeater(inst) and pin == "A" and (inst, "Y") in net_of:
+                    frontier.append(net_of[(inst, "Y")])
+                if inst != "PIN" and is_out_gate(inst) and pin in ("A", "B") and (inst, "Y") in net_of:
                     frontier.append(net_of[(inst, "Y")])
         return None
 

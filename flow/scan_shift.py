@@ -28,6 +28,8 @@ RANDOM_BITS = 128
 SCAN_CELL = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_[A-Z]+$")
 BUFFER_CELL = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_[A-Z]+$")
 INVERTER_CELL = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_[A-Z]+$")
+# Each scan_out leaves through an AND with scan_en, so that it is 0 outside shift
+OUT_GATE_CELL = re.compile(r"^AND2\w*_ASAP7_75t_[A-Z]+$")
 CLOCK_GATE_CELL = re.compile(r"^ICG\w*_ASAP7_75t_[A-Z]+$")
 KIT_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 
@@ -248,7 +250,38 @@ def follow(netlist, net, inversions, seen):
             seen.add(name)
             output = netlist.find(netlist.instances[name][1]["Y"][0])
             ends += follow(netlist, output, inversions + (1 if INVERTER_CELL.match(cell) else 0), seen)
+        elif OUT_GATE_CELL.match(cell) and pin in ("A", "B") and name not in seen:
+            # An AND that logic reads from a flip-flop is no part of a chain;
+            # the chain's own gate takes scan_en, uninverted, on its other
+            # input (repair may swap the two).
+            other = "B" if pin == "A" else "A"
+            enable = input_root(netlist, netlist.find(netlist.instances[name][1][other][0]))
+            if enable == ("scan_en", 0):
+                seen.add(name)
+                output = netlist.find(netlist.instances[name][1]["Y"][0])
+                ends += follow(netlist, output, inversions, seen)
     return ends
+
+
+def input_root(netlist, net):
+    """The input port behind a net, through buffers and inverters, with its
+    count of inversions, or None."""
+    inversions = 0
+    for _ in range(64):
+        for bit, direction in netlist.port_nets.get(net, []):
+            if direction == "input":
+                return bit, inversions % 2
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None
+        driver, _, _ = drivers[0]
+        cell, pins = netlist.instances[driver]
+        if BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell):
+            inversions += 1 if INVERTER_CELL.match(cell) else 0
+            net = netlist.find(pins["A"][0])
+        else:
+            return None
+    return None
 
 
 def walk_chain(netlist, bit):

@@ -153,7 +153,7 @@ proc output_net {block iterm} {
   return $net
 }
 
-set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+set port_gate [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
 set report {}
 foreach chain $chains bit $chain_bits {
   lassign $chain root insts
@@ -190,23 +190,32 @@ foreach chain $chains bit $chain_bits {
     }
   }
 
-  # The last QN often feeds logic too, so the port gets a buffer of its own
-  # beside the last flip-flop. Placement buffers its ports before the chains
+  # The last QN often feeds logic too, so the port gets a gate of its own
+  # beside the last flip-flop, an AND with scan_en: outside shift the port
+  # stays 0, as the RTL's tie has it, instead of showing a register that may
+  # hold no reset (the four-state check on the final netlists found every
+  # scan_out unknown after reset). The gate takes scan_en from the last
+  # flip-flop's own SE net. Placement buffers its ports before the chains
   # exist, while this one is still tied, and passes over it.
   set last [lindex $insts end]
-  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$bit]
+  set enable [[$last findITerm SE] getNet]
+  if {$enable eq "NULL"} {
+    utl::error FLW 25 "[$last getName] has no scan enable for the gate of scan_out\[$bit\]"
+  }
+  set gate [odb::dbInst_create $block $port_gate scan_out_gate_$bit]
   lassign [$last getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable
   set port_net [odb::dbNet_create $block scan_out_port_$bit]
-  [$buffer findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $port_net
   $output connect $port_net
   lappend report [format "chain %2d  %-8s %4d flip-flops  %s .. %s" $bit $root [llength $insts] \
     [[lindex $insts 0] getName] [[lindex $insts end] getName]]
 }
 
-# Supplies of the new buffers, which repair sizes like any port buffer
+# Supplies of the new gates, which repair sizes like any port buffer
 global_connect
 
 puts "Scan: [llength $chains] chains over $total flip-flops"
