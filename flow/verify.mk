@@ -62,9 +62,11 @@ $(foreach level,$(VERIFY_LEVELS),scan-shift-$(level)): scan-shift-%: $(if $(SCAN
 reset_x_bench = tests/reset_x/$(1)_reset_x_tb.sv
 reset_x_dir   = $(VERIFY_OUT)/reset_x/$(1)
 
-.PHONY: reset-x reset-x-synth $(foreach level,$(VERIFY_LEVELS),reset-x-$(level) reset-x-synth-$(level))
+.PHONY: reset-x reset-x-synth reset-x-final \
+        $(foreach level,$(VERIFY_LEVELS),reset-x-$(level) reset-x-synth-$(level) reset-x-final-$(level))
 reset-x: $(foreach level,$(VERIFY_LEVELS),reset-x-$(level))
 reset-x-synth: $(foreach level,$(VERIFY_LEVELS),reset-x-synth-$(level))
+reset-x-final: $(foreach level,$(VERIFY_LEVELS),reset-x-final-$(level))
 
 $(foreach level,$(VERIFY_LEVELS),reset-x-$(level)): reset-x-%:
 	rm -rf $(call reset_x_dir,$*)/rtl && mkdir -p $(call reset_x_dir,$*)/rtl
@@ -86,3 +88,16 @@ $(foreach level,$(VERIFY_LEVELS),reset-x-synth-$(level)): reset-x-synth-%: build
 	  || { tail -25 $(call reset_x_dir,$*)/synth/sim.log; exit 1; }
 	grep "^RESET X" $(call reset_x_dir,$*)/synth/sim.log
 	grep -q "^RESET X PASS" $(call reset_x_dir,$*)/synth/sim.log
+
+# The same on the final netlists, with the scan chains, clock trees and
+# repair buffers of every level; the top takes its partitions' final netlists.
+reset_x_final_netlists = $(foreach block,$($(1)_PARTITIONS) $(1),build/$(block)/final/6_final.v)
+
+$(foreach level,$(VERIFY_LEVELS),reset-x-final-$(level)): reset-x-final-%: build/%/final.done $(VERIFY_CELLS)/done
+	rm -rf $(call reset_x_dir,$*)/final && mkdir -p $(call reset_x_dir,$*)/final
+	{ ls $(VERIFY_CELLS)/*.v && printf '%s\n' $(VERIFY_MODELS) rtl/mmc_pkg.sv \
+	  $(call reset_x_final_netlists,$*) $(call reset_x_bench,$*); } > $(call reset_x_dir,$*)/final/files.f
+	$(call simulate_netlist,$(call reset_x_dir,$*)/final/files.f,$*_reset_x_tb,$(call reset_x_dir,$*)/final/sim.log) \
+	  || { tail -25 $(call reset_x_dir,$*)/final/sim.log; exit 1; }
+	grep "^RESET X" $(call reset_x_dir,$*)/final/sim.log
+	grep -q "^RESET X PASS" $(call reset_x_dir,$*)/final/sim.log
