@@ -5,6 +5,12 @@
 include = "signoff/mmc_chan.limits.toml"
 design = "designs/mmc_chan.json"
 
+# The limits file sets cells at twice the estimate and calls that the
+# ceiling; sign-off takes cells as the estimate and allows 1.5 times it, so
+# the ratio is tightened to 1 to hold the synthesized count to that ceiling.
+[limits]
+size_ratio = 1.0
+
 [files]
 synth = "build/mmc_chan/synth/synth.v"
 def   = "build/mmc_chan/final/6_final.def"

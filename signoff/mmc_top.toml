@@ -5,6 +5,12 @@
 include = ["signoff/mmc_top.limits.toml", "signoff/mmc_top.sources.toml"]
 design = "designs/mmc_top.json"
 
+# The limits file sets cells at twice the estimate and calls that the
+# ceiling; sign-off takes cells as the estimate and allows 1.5 times it, so
+# the ratio is tightened to 1 to hold the synthesized count to that ceiling.
+[limits]
+size_ratio = 1.0
+
 # The final run reads the partitions' routed views; a check on the placed top
 # takes their placed views with -D views=abstract.
 [vars]
