@@ -37,6 +37,7 @@ export SCAN_EXCLUDE_REGEX    = \.stage1(\[|\$$|$$)
 export SCAN_MAX_LENGTH       = 400
 export SCAN_LIMIT_LENGTH     = 450
 export SCAN_OUT_GATE         = AND2x2_ASAP7_75t_L
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 
 # ============================================================================
 # Placement

@@ -154,6 +154,7 @@ proc output_net {block iterm} {
 }
 
 set port_gate [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
 set report {}
 foreach chain $chains bit $chain_bits {
   lassign $chain root insts
@@ -195,7 +196,8 @@ foreach chain $chains bit $chain_bits {
   # stays 0, as the RTL's tie has it, instead of showing a register that may
   # hold no reset (the four-state check on the final netlists found every
   # scan_out unknown after reset). The gate takes scan_en from the last
-  # flip-flop's own SE net. Placement buffers its ports before the chains
+  # flip-flop's own SE net, and a buffer drives the port, since sign-off
+  # wants one at every port. Placement buffers its ports before the chains
   # exist, while this one is still tied, and passes over it.
   set last [lindex $insts end]
   set enable [[$last findITerm SE] getNet]
@@ -208,14 +210,20 @@ foreach chain $chains bit $chain_bits {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $enable
+  set gated [odb::dbNet_create $block scan_out_gated_$bit]
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$bit]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
   set port_net [odb::dbNet_create $block scan_out_port_$bit]
-  [$gate findITerm Y] connect $port_net
+  [$buffer findITerm Y] connect $port_net
   $output connect $port_net
   lappend report [format "chain %2d  %-8s %4d flip-flops  %s .. %s" $bit $root [llength $insts] \
     [[lindex $insts 0] getName] [[lindex $insts end] getName]]
 }
 
-# Supplies of the new gates, which repair sizes like any port buffer
+# Supplies of the new gates and buffers, which repair sizes like any port buffer
 global_connect
 
 puts "Scan: [llength $chains] chains over $total flip-flops"
