@@ -29,7 +29,7 @@ export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/mmc_chan/final/6_final.gds \
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY   = 0.55
+export PLACE_DENSITY   = 0.30
 
 # ============================================================================
 # Routing layers
