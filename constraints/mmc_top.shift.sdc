@@ -72,8 +72,15 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0    $apb_outputs
 
 # Test and BIST
-set test_inputs  [get_ports -regexp {test_mode|scan_en|bist_mode|scan_in\[[1-9][0-9]*\]}]
-set test_outputs [get_ports -regexp {bist_done|bist_fail|scan_out\[[1-9][0-9]*\]}]
+# Every test port but those of scan chain 0, which follow
+set test_inputs  {}
+foreach port [get_ports {test_mode scan_en bist_mode scan_in*}] {
+  if {[get_name $port] ne "scan_in\[0\]"} { lappend test_inputs $port }
+}
+set test_outputs {}
+foreach port [get_ports {bist_done bist_fail scan_out*}] {
+  if {[get_name $port] ne "scan_out\[0\]"} { lappend test_outputs $port }
+}
 set_input_delay  {*}$core -max 4000 $test_inputs
 set_input_delay  {*}$core -min 0   $test_inputs
 set_output_delay {*}$core -max 4000 $test_outputs
