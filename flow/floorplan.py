@@ -116,8 +116,12 @@ GRID = {
         # M7 crosses every partition M6 strap at least once in 10 um. M8 and
         # M9 are sized for the scheduler's power density, at the spacing that
         # the technology asks of wires this wide; M9's offset follows the bumps.
-        "M7": {"width": 0.544, "spacing": 0.192, "pitch": 8.64, "offset": 2.16},
-        "M8": {"width": 1.600, "spacing": 1.000, "pitch": 10.8, "offset": 5.40},
+        # At the partitions' measured power (33.5 mW a channel, 40.2 mW the
+        # scheduler) M7 at 8.64 um and M8 at 10.8 um dropped 2.49% against the
+        # top's 2.2%; M7 at 4.32 um and M8 at 5.4 um took it to 1.3%
+        # (runs/signoff_second.rst).
+        "M7": {"width": 0.544, "spacing": 0.192, "pitch": 4.32, "offset": 2.16},
+        "M8": {"width": 1.600, "spacing": 1.000, "pitch": 5.4, "offset": 5.40},
         "M9": {"width": 1.600, "spacing": 1.000, "pitch": 8.333, "offset": None},
     },
 }
