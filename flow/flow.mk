@@ -68,9 +68,14 @@ CLOCK_TOLERANCE        := 10
 mmc_chan_CLOCK_ROUTE_SHIFT  := 12
 mmc_sched_CLOCK_ROUTE_SHIFT := 12
 mmc_top_CLOCK_ROUTE_SHIFT   := 14
+# The partition pins at the top moved 8 to 14 ps earlier (11 on average),
+# against 16 for the top's registers, and one padding buffer adds 12 to
+# 24 ps, so the pins aim at the average shift.
+mmc_top_CLOCK_PIN_ROUTE_SHIFT := 11
 
 clock_settings = CLOCK_TARGET_PS=$($(1)_CLOCK_TARGET) CLOCK_TOLERANCE_PS=$(CLOCK_TOLERANCE) \
   CLOCK_ROUTE_SHIFT_PS=$($(1)_CLOCK_ROUTE_SHIFT) \
+  $(if $($(1)_PARTITIONS),CLOCK_PIN_ROUTE_SHIFT_PS=$($(1)_CLOCK_PIN_ROUTE_SHIFT)) \
   $(if $($(1)_PARTITIONS),CLOCK_PARTITION_LATENCY='$(call partition_latency,$(1))')
 
 # Mean latency of each partition's routed tree, from its final report

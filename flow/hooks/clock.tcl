@@ -165,23 +165,38 @@ proc clock::pad_pin {clock corner inst_name target tolerance cells} {
   set added 0
   set buffers {}
   while {$arrival < $target - $tolerance / 2.0 && $added < 16} {
-    set location [lmap value [lrange [$iterm getAvgXY] 1 2] { expr {$value / double($dbu)} }]
+    # A buffer adds 12 to 24 ps, so it is also tried partway back towards
+    # the net's driver, where the wire behind it is shorter, for finer steps.
+    set at_pin [lmap value [lrange [$iterm getAvgXY] 1 2] { expr {$value / double($dbu)} }]
+    set at_driver $at_pin
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set at_driver [lmap value [lrange [$other getAvgXY] 1 2] { expr {$value / double($dbu)} }]
+      }
+    }
     set best ""
-    foreach cell $cells {
-      begin_trial
-      insert_buffer -load_pins $pin -buffer_cell $cell -location $location \
-        -buffer_name ${clock}_align -net_name ${clock}_align
-      estimate_parasitics -placement
-      set trial [arrival $clock $corner $pin]
-      end_trial -undo
-      set miss [expr {abs($trial - $target)}]
-      if {$best eq "" || $miss < $best_miss} {
-        set best $cell
-        set best_miss $miss
+    foreach share {0.0 0.3 0.6} {
+      set location [list [expr {[lindex $at_pin 0] + $share * ([lindex $at_driver 0] - [lindex $at_pin 0])}] \
+                         [expr {[lindex $at_pin 1] + $share * ([lindex $at_driver 1] - [lindex $at_pin 1])}]]
+      foreach cell $cells {
+        begin_trial
+        insert_buffer -load_pins $pin -buffer_cell $cell -location $location \
+          -buffer_name ${clock}_align -net_name ${clock}_align
+        estimate_parasitics -placement
+        set trial [arrival $clock $corner $pin]
+        end_trial -undo
+        set miss [expr {abs($trial - $target)}]
+        if {$best eq "" || $miss < $best_miss} {
+          set best $cell
+          set best_miss $miss
+          set best_location $location
+        }
       }
     }
     if {$best_miss >= abs($arrival - $target)} break
-    set buffer [insert_buffer -load_pins $pin -buffer_cell $best -location $location \
+    # As at the root: no buffer that only trades a shortfall for an excess
+    if {$best_miss > $tolerance / 2.0 && abs($arrival - $target) <= $tolerance} break
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $best -location $best_location \
                   -buffer_name ${clock}_align -net_name ${clock}_align]
     lappend buffers $buffer
     incr added

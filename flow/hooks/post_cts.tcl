@@ -19,8 +19,11 @@ clock::pad_root clk $corner $target $tolerance $::env(CLOCK_PAD_CELLS)
 
 # At the top, each partition's registers must arrive with the top's own, so
 # its clock pin is padded to the same aim less the partition's latency.
+# Extraction moves a partition pin less than the level's own registers, so
+# the pins have a shift of their own.
 if {[info exists ::env(CLOCK_PARTITION_LATENCY)]} {
-  foreach entry [clock::partition_pins clk $target $::env(CLOCK_PARTITION_LATENCY)] {
+  set pin_aim [expr {$::env(CLOCK_TARGET_PS) + $::env(CLOCK_PIN_ROUTE_SHIFT_PS)}]
+  foreach entry [clock::partition_pins clk $pin_aim $::env(CLOCK_PARTITION_LATENCY)] {
     lassign $entry inst_name inst_target
     clock::pad_pin clk $corner $inst_name $inst_target $tolerance $::env(CLOCK_PAD_CELLS)
   }
