@@ -92,6 +92,15 @@ set scan_controls [get_ports {test_mode scan_en}]
 set_multicycle_path 9 -setup -from $scan_controls
 set_multicycle_path 8 -hold  -from $scan_controls
 
+# Each scan_out leaves through an AND with scan_en (the scan shift script
+# checks that gate on every chain), so outside shift it is 0, as every
+# sign-off mode but shift has it by case analysis, and it changes only in
+# scan shift at 100 MHz. Timed in one core cycle here, the far chains' and
+# tiles' scan outputs took repair from the scan inputs that sign-off does
+# time in one cycle.
+set_multicycle_path 9 -setup -to [get_ports scan_out*]
+set_multicycle_path 8 -hold  -to [get_ports scan_out*]
+
 # ============================================================================
 # Crossings
 # ============================================================================
