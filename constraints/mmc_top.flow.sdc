@@ -92,14 +92,21 @@ set scan_controls [get_ports {test_mode scan_en}]
 set_multicycle_path 9 -setup -from $scan_controls
 set_multicycle_path 8 -hold  -from $scan_controls
 
-# Each scan_out leaves through an AND with scan_en (the scan shift script
-# checks that gate on every chain), so outside shift it is 0, as every
-# sign-off mode but shift has it by case analysis, and it changes only in
-# scan shift at 100 MHz. Timed in one core cycle here, the far chains' and
-# tiles' scan outputs took repair from the scan inputs that sign-off does
-# time in one cycle.
-set_multicycle_path 9 -setup -to [get_ports scan_out*]
-set_multicycle_path 8 -hold  -to [get_ports scan_out*]
+# Each scan_out of the top's own chains (0 to 11, SCAN_CHAINS_TOP in
+# mmc_pkg) leaves through an AND with scan_en (the scan shift script checks
+# that gate on every chain), so outside shift it is 0, as every sign-off mode
+# but shift has it by case analysis, and it changes only in scan shift at
+# 100 MHz. Timed in one core cycle here, the far chains' scan outputs took
+# repair from the scan inputs. The partitions' chains (12 to 71) keep one
+# cycle: their gates lie inside the partitions, whose timing views keep the
+# path from the clock to scan_out whatever scan_en holds, so sign-off times
+# them in one cycle.
+set top_scan_outputs {}
+foreach port [get_ports scan_out*] {
+  if {[regexp {\[([0-9]+)\]$} [get_name $port] -> bit] && $bit < 12} { lappend top_scan_outputs $port }
+}
+set_multicycle_path 9 -setup -to $top_scan_outputs
+set_multicycle_path 8 -hold  -to $top_scan_outputs
 
 # ============================================================================
 # Crossings
