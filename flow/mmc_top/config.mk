@@ -32,17 +32,6 @@ export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/mmc_chan/final/6_final.gds \
 export PLACE_DENSITY   = 0.30
 
 # ============================================================================
-# Clock
-# ============================================================================
-
-# A partition clock pin is padded to the top's aim less the partition's
-# latency. One RVT buffer there added 20 to 24 ps and took u_chan3 from
-# 12.5 ps short to 11.2 ps over, past what the trim after routing takes back
-# (its registers 490.8 ps against 480 +- 10). LVT buffers add less, so they
-# join the candidates, of which the nearest is kept.
-export CLOCK_PAD_CELLS += BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
-
-# ============================================================================
 # Routing layers
 # ============================================================================
 
