@@ -18,3 +18,16 @@ $(foreach level,$(FLOW_LEVELS),picture-$(level)): picture-%: build/%/place.done
 	  openroad -exit -no_init flow/picture.tcl > build/$*/picture.log 2>&1 || { tail build/$*/picture.log; exit 1; }
 
 pictures: $(foreach level,$(FLOW_LEVELS),picture-$(level))
+
+# Routed pictures from the final DEFs, the top's tiles by their routed views
+.PHONY: $(foreach level,$(FLOW_LEVELS),picture-final-$(level)) pictures-final
+$(foreach level,$(FLOW_LEVELS),picture-final-$(level)): picture-final-%: build/%/final.done
+	mkdir -p runs/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$*/final/6_final.def \
+	  PICTURE_LEFS='$(foreach block,$($*_PARTITIONS),$(CURDIR)/build/$(block)/views/$(block).lef)' \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) PICTURE_PNG=$(CURDIR)/runs/pictures/$*_final.png \
+	  openroad -exit -no_init flow/picture.tcl > build/$*/picture_final.log 2>&1 \
+	  || { tail build/$*/picture_final.log; exit 1; }
+
+pictures-final: $(foreach level,$(FLOW_LEVELS),picture-final-$(level))
+
