@@ -352,6 +352,20 @@ ir-sources: build/mmc_top/final/bumps/sources.toml
 	  cat $<; } > signoff/mmc_top.sources.toml
 
 # ============================================================================
+# M4 via landings of the partitions' SRAM grids
+# ============================================================================
+
+# At the top, sign-off's DRC takes the SRAMs inside the partitions as empty
+# cells, not as their LEF pins as the partitions' own runs do, and flags the
+# grid's via landings on their M4 supply stripes (signoff/pending). This
+# checks that every such landing lies inside one of those stripes.
+.PHONY: check-sram-vias
+check-sram-vias: $(foreach level,$(mmc_top_PARTITIONS),build/$(level)/final.done)
+	$(foreach level,$(mmc_top_PARTITIONS),$(GDS_TOOL) -b -r flow/check_sram_vias.py \
+	  -rd gds=build/$(level)/final/6_final.gds -rd placement=build/$(level)/final/6_final.def \
+	  -rd lefs='$(foreach macro,$($(level)_MACROS),$(KIT_DIR)/lef/$(macro).lef)' -rd top=$(level) &&) true
+
+# ============================================================================
 # Sign-off command on the placed layout
 # ============================================================================
 
