@@ -39,7 +39,8 @@ only ``clk``.
 
 ``test_mode`` and ``scan_en`` are static in functional mode. ``scan_in`` and
 ``scan_out`` carry the scan chains that are stitched after placement. In the RTL
-``scan_out`` is tied low. The channel and the scheduler have 12 chains each
+``scan_out`` is tied low; in the layout each bit leaves through an AND with
+``scan_en``, so it stays 0 outside shift. The channel and the scheduler have 12 chains each
 (``SCAN_CHAINS_CHAN`` and ``SCAN_CHAINS_SCHED`` in ``mmc_pkg``).
 
 2. Data organization

@@ -154,7 +154,11 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 (with ``mmc_reset_sync`` for the resets). Each SRAM wrapper holds its BIST
 collar and compare logic. The macros are ``fakeram_256x64`` (20) and
 ``fakeram7_64x28`` (4). Their simulation models are the project's own, because
-the kit's models are missing or OR a write into the old word.
+the kit's models are missing or OR a write into the old word. The 64x28
+wrapper clocks its macro through a clock gate enabled by the macro's chip
+enable (and opened by ``test_mode``), because that macro's clock pin draws
+power on every edge whether enabled or not: at the workload each queue macro
+took 4.05 mW ungated and 1.63 mW gated (run record: partition IR drop).
 
 3.2 Stripe sequencer, distributor and collector
 -----------------------------------------------
@@ -375,7 +379,13 @@ test enable driven by ``test_mode``. The flow leaves ``test_mode`` and
 them by case analysis. Chains stay in one level and in one clock domain, and
 were planned at 400 flip-flops at most, which leaves margin under the limit of
 450. The top's ``pclk`` domain has a chain of its own (84 flip-flops), so its
-other eleven chains hold 403 or 404. The first synthesis
+other eleven chains hold 403 or 404. Domains take their chains smallest first,
+so the APB registers always form chain 0, and ``scan_in[0]`` and
+``scan_out[0]`` are timed against ``pclk`` at 40% of its period in every mode,
+the other test ports against ``clk``. Each ``scan_out`` bit leaves its level
+through an AND with ``scan_en``, so it is 0 outside shift, as the RTL's tie
+has it, and the four-state check on the final netlists finds no unknown
+output. The first synthesis
 counted 4,533 flip-flops at the top, 4,569 in the scheduler and 4,285 in each
 channel (at ``P`` = 6), against the plan's estimate of 5, 5 and 8 chains,
 so every level has 12 chains, 72 in all. The chain counts are listed below
@@ -428,6 +438,36 @@ With gaps of 10 um between tiles and a top strip 16 um high, the die is about
 550 x 125 um. Macros keep their pins, which are on their west edge in M4,
 facing the logic they serve, and are not rotated.
 
+8.1.1 Die outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/floorplan.py`` computes the outline from the synthesized netlists of
+the frozen RTL. Each partition's core is its cell and macro area at its
+starting utilization, over the core height of a tile (103.68 um less two
+margins of 1.08 um, 101.52 um); its width adds the margins and rounds up to
+the block step of 0.432 um, on which partition pins meet the top's tracks.
+
+==========  ==========  ==========  ===========  ============  ============  ================
+Partition   Cell area   Macro area  Utilization  Core area     Core width    Tile
+==========  ==========  ==========  ===========  ============  ============  ================
+channel     2,808.2     2,751.9     54%          10,296.5 um2  101.42 um     103.68 x 103.68
+scheduler   2,809.0     3,052.9     52%          11,272.9 um2  111.04 um     113.616 x 103.68
+==========  ==========  ==========  ===========  ============  ============  ================
+
+The top adds, west to east, a margin of 2.16 um, a wire channel of 9.936 um
+for the west pins, the five tiles with four gaps of 9.936 um (at most 12 um),
+and a margin of 2.16 um; south to north, a margin of 2.16 um, a strip of
+2.16 um whose rows hold the PHY ports' buffers under the tiles, the tiles'
+103.68 um, the top strip of 20.52 um (the height at which the top's global
+route first fitted, run record: first placements) and a margin of 2.16 um::
+
+    width  = 2.16 + 9.936 + 4 x 103.68 + 113.616 + 4 x 9.936 + 2.16 = 582.336 um
+    height = 2.16 + 2.16 + 103.68 + 20.52 + 2.16                      = 130.68 um
+    area   = 582.336 x 130.68                                          = 76,099.7 um2
+
+Sign-off reads the same figure as ``die_area_um2`` = 76,100 (run record:
+second sign-off runs).
+
 8.2 Routing and power grid
 --------------------------
 
@@ -435,7 +475,10 @@ Partitions route on M1 to M6 and carry their supply pins on M6 straps. The top
 routes signals up to M7 and builds the M8 and M9 grid, which reaches the
 partitions' M6 pins through M7 vias at a pitch of 10 um or less. The supply
 enters on M9 at feed points under a flip-chip bump array with a pitch of at
-most 50 um.
+most 50 um. A partition is fed only at its M6 pins, so its own drop comes
+from its M5 straps and their vias up to M6: its M5 straps are 0.216 um wide
+at a pitch of 2.16 um, its M6 straps 0.288 um at 4.32 um (run record:
+partition IR drop).
 
 8.3 Clock tree budget
 ---------------------
@@ -502,7 +545,8 @@ partition, at the typical corner, since the drops of the levels add. VDD and
 VSS each have their own 50 um bump grid (an array pitch of about 35 um), each
 bump is given to sign-off as source points along the M9 straps under its 16 um
 pad, the M8 and M9 straps are sized for the scheduler's density, and the top's
-M7 vias reach the partitions' M6 pins at a pitch of 10 um or less.
+M7 vias reach the partitions' M6 pins at a pitch of 10 um or less. Sign-off's
+own drop on the routed levels is listed in the README's table of targets.
 
 10. Protocol models
 ===================
