@@ -8,31 +8,44 @@ and DRC are "none" where the stage reached does not give them yet. The
 placement pictures in ``pictures/`` are made by ``make pictures`` from the
 placed DEFs.
 
-=============  ==========  ==============  ======================  ==========  =======  ============  ====  ==========================  ===========
-Run            Level       Stage reached   WNS                     TNS         Hold     Overflow      DRC   Area or figure              Record
-=============  ==========  ==============  ======================  ==========  =======  ============  ====  ==========================  ===========
-synth P=4      mmc_chan    synthesis       +2 ps (estimate)        none        none     none          none  2,549 um2 cells             synth_first
-synth P=6      each level  synthesis       +2 to +8 ps (estimate)  none        none     none          none  chan 2,808, sched 2,814,    synth_first
-                                                                                                            top 2,051 um2 cells
-top place 1    mmc_top     placement       -376 ps                 not read    none     none          none  die 582 x 129 um            place_first
-top place 2    mmc_top     placement       -25 ps                  not read    none     none          none  die 582 x 129 um            place_first
-top groute 1   mmc_top     global route    not read                not read    none     1,515 gcells  none  strip 16.2 um               place_first
-top groute 2   mmc_top     global route    not read                not read    none     83 gcells     none  strip 20.52 um              place_first
-place 840f5c2  mmc_chan    placement       +95.4 ps                0           none     none          none  10,749 um2 die              place_first
-place 840f5c2  mmc_sched   placement       +100.0 ps               0           none     none          none  11,780 um2 die              place_first
-place 840f5c2  mmc_top     placement       +90.1 ps                0           none     none          none  74,841 um2 die              place_first
-IR 1 to 4      mmc_top     floorplan grid  none                    none        none     none          none  VDD 2.50% to 1.24%          ir_estimate
-route 1        mmc_chan    GDS             +68.6 ps                0           +8.3 ps  0             0     latency 219.0 ps, missed    route_first
-route 1        mmc_top     GDS             -260.8 ps               -13,537 ps  +8.9 ps  100 tracks    0     top registers 493.2 ps      route_first
-SRAM pins off  mmc_chan    global route    not read                0           +10 ps   0             none  1,379 hold buffers          route_first
-SRAM pins on   mmc_chan    global route    not read                0           +10 ps   0             none  998 hold buffers            route_first
-route final    mmc_chan    GDS             +62.3 ps                0           +3.1 ps  1 track       0     6,186 um2 cells, 60%        route_first
-route final    mmc_sched   GDS             +49.4 ps                0           +6.9 ps  3 tracks      0     6,568 um2 cells, 58%        route_first
-route final    mmc_top     GDS             -96.8 ps                -6,531 ps   +9.8 ps  213 tracks    0     58,344 um2 with tiles       route_first
-flat final     all levels  flat timing     -1068.9 ps              -19,292 ps  +9.1 ps  none          none  insertion 496.6, skew 72.2  route_first
-signoff        mmc_chan    sign-off        +15.1 ps                0           +2.9 ps  1 track       0     IR 0.41% against 0.3%       signoff_first
-signoff        mmc_sched   sign-off        +26.3 ps                0           +6.2 ps  3 tracks      0     IR 1.05% against 0.3%       signoff_first
-=============  ==========  ==============  ======================  ==========  =======  ============  ====  ==========================  ===========
+=============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
+Run            Level       Stage reached   WNS                     TNS         Hold      Overflow      DRC    Area or figure              Record
+=============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
+synth P=4      mmc_chan    synthesis       +2 ps (estimate)        none        none      none          none   2,549 um2 cells             synth_first
+synth P=6      each level  synthesis       +2 to +8 ps (estimate)  none        none      none          none   chan 2,808, sched 2,814,    synth_first
+                                                                                                              top 2,051 um2 cells
+top place 1    mmc_top     placement       -376 ps                 not read    none      none          none   die 582 x 129 um            place_first
+top place 2    mmc_top     placement       -25 ps                  not read    none      none          none   die 582 x 129 um            place_first
+top groute 1   mmc_top     global route    not read                not read    none      1,515 gcells  none   strip 16.2 um               place_first
+top groute 2   mmc_top     global route    not read                not read    none      83 gcells     none   strip 20.52 um              place_first
+place 840f5c2  mmc_chan    placement       +95.4 ps                0           none      none          none   10,749 um2 die              place_first
+place 840f5c2  mmc_sched   placement       +100.0 ps               0           none      none          none   11,780 um2 die              place_first
+place 840f5c2  mmc_top     placement       +90.1 ps                0           none      none          none   74,841 um2 die              place_first
+IR 1 to 4      mmc_top     floorplan grid  none                    none        none      none          none   VDD 2.50% to 1.24%          ir_estimate
+route 1        mmc_chan    GDS             +68.6 ps                0           +8.3 ps   0             0      latency 219.0 ps, missed    route_first
+route 1        mmc_top     GDS             -260.8 ps               -13,537 ps  +8.9 ps   100 tracks    0      top registers 493.2 ps      route_first
+SRAM pins off  mmc_chan    global route    not read                0           +10 ps    0             none   1,379 hold buffers          route_first
+SRAM pins on   mmc_chan    global route    not read                0           +10 ps    0             none   998 hold buffers            route_first
+route final    mmc_chan    GDS             +62.3 ps                0           +3.1 ps   1 track       0      6,186 um2 cells, 60%        route_first
+route final    mmc_sched   GDS             +49.4 ps                0           +6.9 ps   3 tracks      0      6,568 um2 cells, 58%        route_first
+route final    mmc_top     GDS             -96.8 ps                -6,531 ps   +9.8 ps   213 tracks    0      58,344 um2 with tiles       route_first
+flat final     all levels  flat timing     -1068.9 ps              -19,292 ps  +9.1 ps   none          none   insertion 496.6, skew 72.2  route_first
+signoff        mmc_chan    sign-off        +15.1 ps                0           +2.9 ps   1 track       0      IR 0.41% against 0.3%       signoff_first
+signoff        mmc_sched   sign-off        +26.3 ps                0           +6.2 ps   3 tracks      0      IR 1.05% against 0.3%       signoff_first
+IR grids       partitions  IR analysis     none                    none        none      none          none   sched 0.29% to 0.16%        ir_partition
+route second   mmc_chan    GDS             +29.3 ps                0           +8.9 ps   16 tracks     0      6,222 um2 cells, 60%        route_second
+route second   mmc_sched   GDS             +42.0 ps                0           +1.3 ps   3 tracks      0      6,560 um2 cells, 58%        route_second
+top 0.55       mmc_top     GDS             -68.7 ps                -395 ps     +8.9 ps   4,209 tracks  0      placement density 0.55      route_second
+top 0.40       mmc_top     global route    not read                not read    none      354 tracks    none   placement density 0.40      route_second
+top 0.30       mmc_top     GDS             +14.6 ps                0           +5.9 ps   67 tracks     0      placement density 0.30      route_second
+top margin     mmc_top     GDS             -176.8 ps               -4,733 ps   +10.9 ps  110 tracks    0      setup margin 25 ps          route_second
+top LVT pads   mmc_top     GDS             -7.1 ps                 -7 ps       +10.0 ps  458 tracks    0      tiles 490.4 to 497.9 ps     route_second
+route final    mmc_top     GDS             +35.2 ps                0           +8.3 ps   100 tracks    0      58,589 um2 with tiles       route_second
+flat final     all levels  flat timing     +38.0 ps                0           +8.3 ps   none          none   insertion 495.3, skew 77.5  route_second
+signoff 2      mmc_chan    sign-off        +27.8 ps                0           +8.1 ps   16 tracks     0      SIGNOFF PASS                signoff_second
+signoff 2      mmc_sched   sign-off        +42.1 ps                0           +5.4 ps   3 tracks      0      SIGNOFF PASS                signoff_second
+signoff 2      mmc_top     sign-off        +14.1 ps                0           +8.0 ps   100 tracks    2,965  SIGNOFF OPEN                signoff_second
+=============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
 
@@ -47,4 +60,8 @@ mutants_first      first mutant runs of the three benches and their survivors
 flat_timing        flat timing across both levels, placed and routed
 macro_pins         every path ending at a macro's address, data or enable pin
 signoff_first      whole sign-off runs of the two partitions
+ir_partition       the partitions' own IR drop, its diagnosis and fix
+route_second       second pass of every level to GDS, the top's congestion,
+                   flat timing and the own scripts on the final layouts
+signoff_second     whole sign-off runs of every level on the second pass
 =================  ==============================================================
