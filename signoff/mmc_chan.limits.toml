@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Die outline at RTL freeze: 103.68 x 103.68 um, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10750

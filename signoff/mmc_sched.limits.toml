@@ -38,3 +38,8 @@ uncertainty_ns = [0.008, 0.033]
 [[goal]]
 figure = "bench_stripe_latency_cycles"
 max = 8
+
+# Die outline at RTL freeze: 113.616 x 103.68 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11780

@@ -92,3 +92,9 @@ min = 1200
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# Die outline at RTL freeze: 582.336 x 130.68 um, the tiles at their starting
+# utilizations, top channels of at most 12 um, and the top strips
+[[goal]]
+figure = "die_area_um2"
+max = 76100
