@@ -53,7 +53,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_DIR=$(CURDIR) \
   LEVEL_BUILD=$(CURDIR)/build/$(1) WORK_HOME=$(CURDIR)/build/$(1)/orfs \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) LAYOUT_SETTINGS=$(CURDIR)/tools/layout.tcl \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(2)
 
 # $(call layout_tcl,SCRIPT,LOG): one session on a script of OpenROAD commands
