@@ -14,7 +14,7 @@ FLOW_SOURCES := rtl/mmc_pkg.sv $(filter-out rtl/mmc_pkg.sv,$(sort $(wildcard rtl
 
 # Hooks that every stage's session may read; the others are listed by the
 # stage that runs them, so that a later stage's hook reruns only that stage.
-FLOW_COMMON  := flow/common.mk tools/tools.mk flow/flow.mk \
+FLOW_COMMON  := flow/common.mk tools/tools.mk tools/layout.tcl flow/flow.mk \
                 $(addprefix $(FLOW_HOOKS)/,common.tcl dont_use.tcl save.tcl)
 
 .PHONY: FORCE
@@ -28,6 +28,9 @@ stage_inputs = mkdir -p $(@D) && for output in $(3); do test -e $$output || rm -
 
 stage_results = build/$(1)/orfs/results/asap7/$(1)/base
 stage_reports = build/$(1)/orfs/reports/asap7/$(1)/base
+stage_objects = build/$(1)/orfs/objects/asap7/$(1)/base
+eco_results   = build/$(1)/orfs/results/asap7/$(1)/eco
+eco_objects   = build/$(1)/orfs/objects/asap7/$(1)/eco
 
 # $(call save_stage,LEVEL,STAGE,FOLDER): DEF and netlist beside the database
 save_stage = STAGE_ODB=$(call stage_results,$(1))/$(2).odb \
@@ -78,9 +81,18 @@ clock_settings = CLOCK_TARGET_PS=$($(1)_CLOCK_TARGET) CLOCK_TOLERANCE_PS=$(CLOCK
   $(if $($(1)_PARTITIONS),CLOCK_PIN_ROUTE_SHIFT_PS=$($(1)_CLOCK_PIN_ROUTE_SHIFT)) \
   $(if $($(1)_PARTITIONS),CLOCK_PARTITION_LATENCY='$(call partition_latency,$(1))')
 
-# Mean latency of each partition's routed tree, from its final report
+# Mean latency of each partition's routed tree, from its ECO stage's report
 partition_latency = $(foreach block,$($(1)_PARTITIONS),$(block) \
-  $(shell sed -n 's/^CLOCK clk flops [0-9]* mean \([0-9.]*\) .*/\1/p' build/$(block)/final/report.log 2>/dev/null | tail -1))
+  $(shell sed -n 's/^CLOCK clk flops [0-9]* mean \([0-9.]*\) .*/\1/p' build/$(block)/eco/report.log 2>/dev/null | tail -1))
+
+# The ECO stage times every mode of sign-off, at zero margin unless told
+ECO_MODES        := func bist shift
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 0
+ECO_MARGINS       = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+mmc_chan_MAX_LAYER  := M6
+mmc_sched_MAX_LAYER := M6
+mmc_top_MAX_LAYER   := M7
 
 level_views = $(foreach block,$($(1)_PARTITIONS),build/$(block)/abstract/$(block)_$(2).lib)
 level_macro_libs = $(foreach macro,$($(1)_MACROS),$(KIT_LIB_DIR)/$(macro).lib) $(call level_views,$(1),WC)
@@ -94,6 +106,18 @@ level_routed_ready = $(foreach block,$($(1)_PARTITIONS),build/$(block)/views.don
 level_routed_libs = $(foreach macro,$($(1)_MACROS),$(KIT_LIB_DIR)/$(macro).lib) \
   $(foreach block,$($(1)_PARTITIONS),build/$(block)/views/$(block)_WC.lib)
 level_routed_flow = $(if $($(1)_PARTITIONS),PARTITION_VIEWS=views)
+level_routed_libs_bc = $(KIT_LIBS_BC) $(foreach macro,$($(1)_MACROS),$(KIT_LIB_DIR)/$(macro).lib) \
+  $(foreach block,$($(1)_PARTITIONS),build/$(block)/views/$(block)_BC.lib)
+
+eco_sdcs = $(foreach mode,$(ECO_MODES),constraints/$(1).$(mode).sdc)
+
+# $(call eco_session,LEVEL,ODB,SPEF,REPAIR,LOG NAME)
+eco_session = ECO_ODB=$(2) ECO_SPEF=$(3) ECO_REPAIR=$(4) ECO_LABEL=$(5) ECO_OUT=build/$(1)/eco \
+  ECO_RESULT=$(call eco_results,$(1))/6_1_fill.odb ECO_MAX_LAYER=$($(1)_MAX_LAYER) $(ECO_MARGINS) \
+  ECO_LIBS_WC='$(KIT_LIBS_WC) $(call level_routed_libs,$(1))' ECO_LIBS_BC='$(call level_routed_libs_bc,$(1))' \
+  ECO_MODES='$(foreach mode,$(ECO_MODES),$(mode) constraints/$(1).$(mode).sdc)' \
+  PLATFORM_DIR=$(KIT_DIR) $(call layout_tcl,$(FLOW_HOOKS)/eco.tcl,build/$(1)/eco/$(5).log) \
+  || { tail -20 build/$(1)/eco/$(5).log; exit 1; }
 
 # ============================================================================
 # Stages of one level
@@ -237,10 +261,10 @@ build/$(1)/route.done: build/$(1)/route.inputs
 
 # ---------------------------------------------------------------- final database, GDS, extracted timing
 
-build/$(1)/final.inputs: build/$(1)/route.done $(foreach block,$($(1)_PARTITIONS),build/$(block)/final.done) FORCE
+build/$(1)/final.inputs: build/$(1)/route.done $(foreach block,$($(1)_PARTITIONS),build/$(block)/eco.done) FORCE
 	@$$(call stage_inputs,$$(call stage_results,$(1))/5_route.odb flow/$(1)/config.mk $$(FLOW_COMMON) \
 	  constraints/$(1).flow.sdc $$(FLOW_HOOKS)/final_rc.tcl $$(FLOW_HOOKS)/clock.tcl $$(FLOW_HOOKS)/route_report.tcl \
-	  flow/gds_prefix.py $(call level_routed_views,$(1)) $(foreach block,$($(1)_PARTITIONS),build/$(block)/final/6_final.gds), \
+	  flow/gds_prefix.py $(call level_routed_views,$(1)) $(foreach block,$($(1)_PARTITIONS),build/$(block)/eco/6_final.gds), \
 	  $$(call clock_settings,$(1)),$$(call stage_results,$(1))/6_final.gds build/$(1)/final/6_final.def)
 
 build/$(1)/final.done: build/$(1)/final.inputs
@@ -260,7 +284,40 @@ build/$(1)/final.done: build/$(1)/final.inputs
 	@! grep "^CHECK .* FAIL" build/$(1)/final/report.log
 	touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) equiv-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
+# ---------------------------------------------------------------- ECO: repair in every mode on extracted wires
+
+build/$(1)/eco.inputs: build/$(1)/final.done $(foreach block,$($(1)_PARTITIONS),build/$(block)/eco.done) FORCE
+	@$$(call stage_inputs,$$(call stage_results,$(1))/6_final.odb build/$(1)/final/6_final.spef \
+	  $$(call eco_sdcs,$(1)) flow/$(1)/config.mk $$(FLOW_COMMON) $$(FLOW_HOOKS)/eco.tcl $$(FLOW_HOOKS)/final_rc.tcl \
+	  $$(FLOW_HOOKS)/clock.tcl $$(FLOW_HOOKS)/route_report.tcl flow/gds_prefix.py $(call level_routed_views,$(1)) \
+	  $(foreach block,$($(1)_PARTITIONS),build/$(block)/eco/6_final.gds),$$(ECO_MARGINS) $$(call clock_settings,$(1)), \
+	  $$(call eco_results,$(1))/6_final.gds build/$(1)/eco/6_final.def)
+
+build/$(1)/eco.done: build/$(1)/eco.inputs
+	rm -rf build/$(1)/eco $$(call eco_results,$(1)) $$(call eco_objects,$(1))
+	mkdir -p build/$(1)/eco $$(call eco_results,$(1))
+	cp -r $$(call stage_objects,$(1)) $$(call eco_objects,$(1))
+	$$(call eco_session,$(1),$$(call stage_results,$(1))/6_final.odb,build/$(1)/final/6_final.spef,1,before)
+	for sdc in 5_route 6_1_fill 6_final; do cp $$(call stage_results,$(1))/5_route.sdc $$(call eco_results,$(1))/$$$$sdc.sdc; done
+	$$(call run_flow,$(1),$(call level_routed_flow,$(1)) FLOW_VARIANT=eco do-6_report do-gds,build/$(1)/eco/flow.log)
+	STAGE_ODB=$$(call eco_results,$(1))/6_final.odb STAGE_DEF=build/$(1)/eco/6_final.def STAGE_NETLIST=build/$(1)/eco/6_final.v \
+	  $$(call layout_tcl,$$(FLOW_HOOKS)/save.tcl,build/$(1)/eco/save.log)
+	cp $$(call eco_results,$(1))/6_final.odb $$(call eco_results,$(1))/6_final.spef $$(call eco_results,$(1))/6_final.gds build/$(1)/eco/
+	$(if $(filter $(1),$(mmc_top_PARTITIONS)),$$(GDS_TOOL) -b -r flow/gds_prefix.py -rd gds=build/$(1)/eco/6_final.gds -rd prefix=$(1))
+	$$(call eco_session,$(1),build/$(1)/eco/6_final.odb,build/$(1)/eco/6_final.spef,0,after)
+	REPORT_ODB=build/$(1)/eco/6_final.odb REPORT_SDC=constraints/$(1).flow.sdc \
+	  REPORT_LIBS_WC='$$(KIT_LIBS_WC) $$(call level_routed_libs,$(1))' \
+	  REPORT_LIBS_BC='$$(call level_routed_libs_bc,$(1))' \
+	  REPORT_SPEF=build/$(1)/eco/6_final.spef REPORT_OUT=build/$(1)/eco REPORT_DRC=build/$(1)/route/5_route_drc.rpt \
+	  REPORT_GRT_LOG=build/$(1)/grt/flow.log $$(call clock_settings,$(1)) \
+	  PLATFORM_DIR=$$(KIT_DIR) $$(call layout_tcl,$$(FLOW_HOOKS)/route_report.tcl,build/$(1)/eco/report.log) \
+	  || { tail -20 build/$(1)/eco/report.log; exit 1; }
+	@grep -h "^ECO" build/$(1)/eco/before.log build/$(1)/eco/after.log
+	@grep "^FIGURE\|^CLOCK\|^CHECK" build/$(1)/eco/report.log
+	@! grep "^CHECK .* FAIL" build/$(1)/eco/report.log
+	touch $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) equiv-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) eco-$(1)
 synth-$(1): build/$(1)/synth.done
 floorplan-$(1): build/$(1)/floorplan.done
 place-$(1): build/$(1)/place.done
@@ -269,7 +326,8 @@ equiv-$(1): build/$(1)/equiv.done
 cts-$(1): build/$(1)/cts.done
 grt-$(1): build/$(1)/grt.done
 route-$(1): build/$(1)/route.done
-final-$(1): build/$(1)/final.done
+final-$(1): build/$(1)/eco.done
+eco-$(1): build/$(1)/eco.done
 
 endef
 
@@ -286,8 +344,8 @@ abstract_corner = ABSTRACT_CORNER=$(2) ABSTRACT_ODB=$(call stage_results,$(1))/3
   PLATFORM_DIR=$(KIT_DIR) $(call layout_tcl,$(FLOW_HOOKS)/abstract.tcl,build/$(1)/abstract/$(2).log)
 
 # $(call routed_corner,LEVEL,CORNER)
-routed_corner = ABSTRACT_CORNER=$(2) ABSTRACT_ODB=$(call stage_results,$(1))/6_final.odb \
-  ABSTRACT_SPEF=build/$(1)/final/6_final.spef \
+routed_corner = ABSTRACT_CORNER=$(2) ABSTRACT_ODB=build/$(1)/eco/6_final.odb \
+  ABSTRACT_SPEF=build/$(1)/eco/6_final.spef \
   ABSTRACT_SDC=build/$(1)/views/$(1).sdc ABSTRACT_OUT=build/$(1)/views \
   ABSTRACT_LIBS='$(KIT_LIBS_$(2)) $(foreach macro,$($(1)_MACROS),$(KIT_LIB_DIR)/$(macro).lib)' \
   PLATFORM_DIR=$(KIT_DIR) $(call layout_tcl,$(FLOW_HOOKS)/abstract.tcl,build/$(1)/views/$(2).log)
@@ -310,10 +368,10 @@ build/$(1)/abstract.done: build/$(1)/abstract.inputs
 	$$(call abstract_corner,$(1),BC)
 	touch $$@
 
-# Routed views: the same, from the final database with its extracted wires
+# Routed views: the same, from the ECO stage's database with its extracted wires
 # and its built tree, whose latency the top's tree allows for.
-build/$(1)/views.inputs: build/$(1)/final.done FORCE
-	@$$(call stage_inputs,$$(call stage_results,$(1))/6_final.odb build/$(1)/final/6_final.spef \
+build/$(1)/views.inputs: build/$(1)/eco.done FORCE
+	@$$(call stage_inputs,build/$(1)/eco/6_final.odb build/$(1)/eco/6_final.spef \
 	  constraints/$(1).flow.sdc $$(FLOW_HOOKS)/abstract.tcl tools/tools.mk,$$(KIT_LIBS_WC) $$(KIT_LIBS_TC) $$(KIT_LIBS_BC), \
 	  build/$(1)/views/$(1).lef build/$(1)/views/$(1)_BC.lib)
 
@@ -339,14 +397,14 @@ $(foreach level,$(mmc_top_PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
 # Source points along the M9 straps under each bump pad, as the sign-off
 # file's [power.sources] table
-build/mmc_top/final/bumps/sources.toml: build/mmc_top/final.done flow/ir/bumps.py
-	$(FLOW_PYTHON) flow/ir/bumps.py build/mmc_top/final/bumps \
-	  --floorplan build/mmc_top/floorplan/floorplan.json --def build/mmc_top/final/6_final.def
+build/mmc_top/eco/bumps/sources.toml: build/mmc_top/eco.done flow/ir/bumps.py
+	$(FLOW_PYTHON) flow/ir/bumps.py build/mmc_top/eco/bumps \
+	  --floorplan build/mmc_top/floorplan/floorplan.json --def build/mmc_top/eco/6_final.def
 
 # The sign-off file includes them as signoff/mmc_top.sources.toml, which this
 # target writes and which is committed with the routed top that it fits.
 .PHONY: ir-sources
-ir-sources: build/mmc_top/final/bumps/sources.toml
+ir-sources: build/mmc_top/eco/bumps/sources.toml
 	{ echo "# Generated by flow/ir/bumps.py through 'make ir-sources' from the routed top's"; \
 	  echo "# DEF and floorplan: the supply source points under each bump pad. Do not edit."; \
 	  cat $<; } > signoff/mmc_top.sources.toml
@@ -360,10 +418,19 @@ ir-sources: build/mmc_top/final/bumps/sources.toml
 # grid's via landings on their M4 supply stripes (signoff/pending). This
 # checks that every such landing lies inside one of those stripes.
 .PHONY: check-sram-vias
-check-sram-vias: $(foreach level,$(mmc_top_PARTITIONS),build/$(level)/final.done)
+check-sram-vias: $(foreach level,$(mmc_top_PARTITIONS),build/$(level)/eco.done)
 	$(foreach level,$(mmc_top_PARTITIONS),$(GDS_TOOL) -b -r flow/check_sram_vias.py \
-	  -rd gds=build/$(level)/final/6_final.gds -rd placement=build/$(level)/final/6_final.def \
+	  -rd gds=build/$(level)/eco/6_final.gds -rd placement=build/$(level)/eco/6_final.def \
 	  -rd lefs='$(foreach macro,$($(level)_MACROS),$(KIT_DIR)/lef/$(macro).lef)' -rd top=$(level) &&) true
+
+# ============================================================================
+# Floorplan and scan targets on the final layouts
+# ============================================================================
+
+.PHONY: check-final
+check-final: $(foreach level,$(FLOW_LEVELS),build/$(level)/eco.done)
+	$(foreach level,$(FLOW_LEVELS),$(FLOW_PYTHON) flow/check_floorplan.py $(level) --build build \
+	  --def build/$(level)/eco/6_final.def &&) true
 
 # ============================================================================
 # Sign-off command on the placed layout

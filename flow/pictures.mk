@@ -19,11 +19,11 @@ $(foreach level,$(FLOW_LEVELS),picture-$(level)): picture-%: build/%/place.done
 
 pictures: $(foreach level,$(FLOW_LEVELS),picture-$(level))
 
-# Routed pictures from the final DEFs, the top's tiles by their routed views
+# Routed pictures from the ECO stage's DEFs, the top's tiles by their routed views
 .PHONY: $(foreach level,$(FLOW_LEVELS),picture-final-$(level)) pictures-final
-$(foreach level,$(FLOW_LEVELS),picture-final-$(level)): picture-final-%: build/%/final.done
+$(foreach level,$(FLOW_LEVELS),picture-final-$(level)): picture-final-%: build/%/eco.done
 	mkdir -p runs/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$*/final/6_final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$*/eco/6_final.def \
 	  PICTURE_LEFS='$(foreach block,$($*_PARTITIONS),$(CURDIR)/build/$(block)/views/$(block).lef)' \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) PICTURE_PNG=$(CURDIR)/runs/pictures/$*_final.png \
 	  openroad -exit -no_init flow/picture.tcl > build/$*/picture_final.log 2>&1 \

@@ -33,13 +33,14 @@ $(VERIFY_CELLS)/done: $(VERIFY_CELL_SOURCES)
 # Scan shift through every chain
 # ============================================================================
 
-# The final netlist by default; SCAN_STAGE=place takes the placed one, and
+# The ECO stage's netlist by default; SCAN_STAGE=place takes the placed one, and
 # SCAN_NETLIST names any other netlist of a single level.
-SCAN_STAGE        ?= final
+SCAN_STAGE        ?= eco
 SCAN_FILE_place   := place/3_place.v
 SCAN_FILE_cts     := cts/4_cts.v
 SCAN_FILE_route   := route/5_route.v
 SCAN_FILE_final   := final/6_final.v
+SCAN_FILE_eco     := eco/6_final.v
 scan_netlist       = $(or $(SCAN_NETLIST),build/$(1)/$(SCAN_FILE_$(SCAN_STAGE)))
 
 .PHONY: scan-shift $(foreach level,$(VERIFY_LEVELS),scan-shift-$(level))
@@ -91,9 +92,9 @@ $(foreach level,$(VERIFY_LEVELS),reset-x-synth-$(level)): reset-x-synth-%: build
 
 # The same on the final netlists, with the scan chains, clock trees and
 # repair buffers of every level; the top takes its partitions' final netlists.
-reset_x_final_netlists = $(foreach block,$($(1)_PARTITIONS) $(1),build/$(block)/final/6_final.v)
+reset_x_final_netlists = $(foreach block,$($(1)_PARTITIONS) $(1),build/$(block)/eco/6_final.v)
 
-$(foreach level,$(VERIFY_LEVELS),reset-x-final-$(level)): reset-x-final-%: build/%/final.done $(VERIFY_CELLS)/done
+$(foreach level,$(VERIFY_LEVELS),reset-x-final-$(level)): reset-x-final-%: build/%/eco.done $(VERIFY_CELLS)/done
 	rm -rf $(call reset_x_dir,$*)/final && mkdir -p $(call reset_x_dir,$*)/final
 	{ ls $(VERIFY_CELLS)/*.v && printf '%s\n' $(VERIFY_MODELS) rtl/mmc_pkg.sv \
 	  $(call reset_x_final_netlists,$*) $(call reset_x_bench,$*); } > $(call reset_x_dir,$*)/final/files.f

@@ -13,8 +13,8 @@ size_ratio = 1.0
 
 [files]
 synth = "build/mmc_chan/synth/synth.v"
-def   = "build/mmc_chan/final/6_final.def"
-gds   = "build/mmc_chan/final/6_final.gds"
+def   = "build/mmc_chan/eco/6_final.def"
+gds   = "build/mmc_chan/eco/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -18,8 +18,8 @@ views = "views"
 
 [files]
 synth = "build/mmc_top/synth/synth.v"
-def   = "build/mmc_top/final/6_final.def"
-gds   = "build/mmc_top/final/6_final.gds"
+def   = "build/mmc_top/eco/6_final.def"
+gds   = "build/mmc_top/eco/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -39,13 +39,13 @@ sdc  = ["constraints/mmc_top.shift.sdc"]
 [[macro]]
 name = "mmc_chan"
 lef  = "build/mmc_chan/$views/mmc_chan.lef"
-gds  = "build/mmc_chan/final/6_final.gds"
+gds  = "build/mmc_chan/eco/6_final.gds"
 lib  = { slow = "build/mmc_chan/$views/mmc_chan_WC.lib", typical = "build/mmc_chan/$views/mmc_chan_TC.lib", fast = "build/mmc_chan/$views/mmc_chan_BC.lib" }
 
 [[macro]]
 name = "mmc_sched"
 lef  = "build/mmc_sched/$views/mmc_sched.lef"
-gds  = "build/mmc_sched/final/6_final.gds"
+gds  = "build/mmc_sched/eco/6_final.gds"
 lib  = { slow = "build/mmc_sched/$views/mmc_sched_WC.lib", typical = "build/mmc_sched/$views/mmc_sched_TC.lib", fast = "build/mmc_sched/$views/mmc_sched_BC.lib" }
 
 [[macro]]

@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/mmc_chan/$(PARTITION_VIEWS)/mmc_ch
                          $(PROJECT_DIR)/build/mmc_sched/$(PARTITION_VIEWS)/mmc_sched_WC.lib
 export ADDITIONAL_LIBS_BC = $(PROJECT_DIR)/build/mmc_chan/$(PARTITION_VIEWS)/mmc_chan_BC.lib \
                             $(PROJECT_DIR)/build/mmc_sched/$(PARTITION_VIEWS)/mmc_sched_BC.lib
-export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/mmc_chan/final/6_final.gds \
-                         $(PROJECT_DIR)/build/mmc_sched/final/6_final.gds
+export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/mmc_chan/eco/6_final.gds \
+                         $(PROJECT_DIR)/build/mmc_sched/eco/6_final.gds
 
 # ============================================================================
 # Placement
