@@ -56,7 +56,28 @@ check-early: $(foreach level,$(LEVELS),early-$(level))
 # Full sign-off, outside CI
 # ============================================================================
 
+SIGNOFF_OUT     := build/signoff
+SIGNOFF_SCRIPTS := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-shift \
+                   reset-x-final check-final check-sram-vias
+
+# Every level is built to GDS through its ECO stage, partitions first. The
+# command then judges each level alone, the partitions ahead of the top,
+# whose levels check reads their runs, and the project's own scripts run on
+# the final layouts. Every step runs even after another fails; the target
+# fails at the end if any did, with one line each in the summary.
 signoff:
+	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
+	for level in $(LEVELS); do $(MAKE) --no-print-directory final-$$level || exit 1; done
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  status=$$?; verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT)/$$level.log | tail -1); \
+	  echo "$$level: $${verdict:-FAIL, no verdict} (exit $$status)" >> $(SIGNOFF_OUT)/summary.txt; \
 	done
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  if $(MAKE) --no-print-directory $$script > $(SIGNOFF_OUT)/$$script.log 2>&1; \
+	  then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$script: $$verdict ($(SIGNOFF_OUT)/$$script.log)" >> $(SIGNOFF_OUT)/summary.txt; \
+	done
+	cat $(SIGNOFF_OUT)/summary.txt
+	! grep -q "FAIL\|ERROR\|exit [12]" $(SIGNOFF_OUT)/summary.txt

@@ -4,7 +4,7 @@
 # ============================================================================
 """check_floorplan.py LEVEL [--build BUILD] [--def FILE]
 
-Reads the level's placed DEF, its floorplan.json and its layout settings, and
+Reads the level's placed DEF (or the DEF given), its floorplan.json and its layout settings, and
 fails unless utilization, keep-outs, pin edges, macro places and orientation,
 scan chains and routing layers hold. Exit 1 on any fault, 2 if an input is
 missing.
@@ -131,6 +131,9 @@ def check_utilization(level, plan, die, components, sizes):
         master = comp["master"]
         if master is None:
             fault(f"{name} is not placed")
+            continue
+        # Fillers and decaps close the rows after routing
+        if master.startswith(("FILLER", "DECAP")):
             continue
         width, height = sizes.get(master, (0.0, 0.0))
         if master.startswith(("fakeram", "mmc_")):
