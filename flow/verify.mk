@@ -40,17 +40,42 @@ SCAN_FILE_place   := place/3_place.v
 SCAN_FILE_cts     := cts/4_cts.v
 SCAN_FILE_route   := route/5_route.v
 SCAN_FILE_final   := final/6_final.v
+SCAN_FILE_eco     := eco/6_final.v
 scan_netlist       = $(or $(SCAN_NETLIST),build/$(1)/$(SCAN_FILE_$(SCAN_STAGE)))
+
+# Each simulation is stopped after SIM_WALL seconds, which fails the run.
+SIM_WALL ?= 300
+run_label = $(shell printf '%s' '$(1)' | tr a-z A-Z)
+
+# $(call scan_shift_run,LEVEL,NETLIST,OUTDIR,LABEL): chains traced and shifted, one verdict line
+define scan_shift_run
+rm -rf $(3) && mkdir -p $(3)
+$(VERIFY_PYTHON) flow/scan_shift.py $(1) $(2) $(3) --cells $(VERIFY_CELLS) \
+  || { echo "SCAN $(call run_label,$(4)) FAIL $(1): chains not traced ($(2))"; exit 1; }
+timeout $(SIM_WALL) $(call simulate_netlist,$(3)/files.f,mmc_scan_tb,$(3)/sim.log); echo $$? > $(3)/exit
+$(VERIFY_PYTHON) flow/sim_verdict.py scan $(1) $(3) --label $(4) --wall $(SIM_WALL) --netlist $(2)
+endef
 
 .PHONY: scan-shift $(foreach level,$(VERIFY_LEVELS),scan-shift-$(level))
 scan-shift: $(foreach level,$(VERIFY_LEVELS),scan-shift-$(level))
 
 $(foreach level,$(VERIFY_LEVELS),scan-shift-$(level)): scan-shift-%: $(if $(SCAN_NETLIST),,build/%/$(SCAN_STAGE).done) $(VERIFY_CELLS)/done
-	rm -rf $(VERIFY_OUT)/scan_shift/$* && mkdir -p $(VERIFY_OUT)/scan_shift/$*
-	$(VERIFY_PYTHON) flow/scan_shift.py $* $(call scan_netlist,$*) $(VERIFY_OUT)/scan_shift/$* --cells $(VERIFY_CELLS)
-	$(call simulate_netlist,$(VERIFY_OUT)/scan_shift/$*/files.f,mmc_scan_tb,$(VERIFY_OUT)/scan_shift/$*/sim.log) \
-	  || { tail -25 $(VERIFY_OUT)/scan_shift/$*/sim.log; exit 1; }
-	grep "^SCAN SHIFT PASS" $(VERIFY_OUT)/scan_shift/$*/sim.log
+	$(call scan_shift_run,$*,$(call scan_netlist,$*),$(VERIFY_OUT)/scan_shift/$*,$(SCAN_STAGE))
+
+# ============================================================================
+# Scan shift on the netlists handed over
+# ============================================================================
+
+# The hand-off netlists come from the ECO stage; SIM_STAGE=final takes the
+# routed ones before it.
+SIM_STAGE  ?= eco
+sim_netlist = build/$(1)/$(SIM_STAGE)/6_final.v
+
+.PHONY: scan-final $(foreach level,$(VERIFY_LEVELS),scan-final-$(level))
+scan-final: $(foreach level,$(VERIFY_LEVELS),scan-final-$(level))
+
+$(foreach level,$(VERIFY_LEVELS),scan-final-$(level)): scan-final-%: $(if $(SCAN_NETLIST),,build/%/$(SIM_STAGE).done) $(VERIFY_CELLS)/done
+	$(call scan_shift_run,$*,$(or $(SCAN_NETLIST),$(call sim_netlist,$*)),$(VERIFY_OUT)/scan_final/$*,$(SIM_STAGE))
 
 # ============================================================================
 # Control outputs after reset, from X
