@@ -17,6 +17,7 @@ include flow/synth_units.mk
 include flow/ir/ir.mk
 include flow/pictures.mk
 include flow/verify.mk
+include flow/bist.mk
 include flow/timing/timing.mk
 include model/model.mk
 
