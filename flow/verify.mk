@@ -67,9 +67,9 @@ $(foreach level,$(VERIFY_LEVELS),scan-shift-$(level)): scan-shift-%: $(if $(SCAN
 # ============================================================================
 
 # The hand-off netlists come from the ECO stage; SIM_STAGE=final takes the
-# routed ones before it.
+# routed ones before it, and any stage of SCAN_FILE_STAGE above can be named.
 SIM_STAGE  ?= eco
-sim_netlist = build/$(1)/$(SIM_STAGE)/6_final.v
+sim_netlist = build/$(1)/$(SCAN_FILE_$(SIM_STAGE))
 
 .PHONY: scan-final $(foreach level,$(VERIFY_LEVELS),scan-final-$(level))
 scan-final: $(foreach level,$(VERIFY_LEVELS),scan-final-$(level))
