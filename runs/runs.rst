@@ -45,6 +45,7 @@ flat final     all levels  flat timing     +38.0 ps                0           +
 signoff 2      mmc_chan    sign-off        +27.8 ps                0           +8.1 ps   16 tracks     0      SIGNOFF PASS                signoff_second
 signoff 2      mmc_sched   sign-off        +42.1 ps                0           +5.4 ps   3 tracks      0      SIGNOFF PASS                signoff_second
 signoff 2      mmc_top     sign-off        +14.1 ps                0           +8.0 ps   100 tracks    2,965  SIGNOFF OPEN                signoff_second
+bist, scan     all levels  final netlist   none                    none        none      none          none   BIST 5,135 cycles           bist_scan
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -64,4 +65,6 @@ ir_partition       the partitions' own IR drop, its diagnosis and fix
 route_second       second pass of every level to GDS, the top's congestion,
                    flat timing and the own scripts on the final layouts
 signoff_second     whole sign-off runs of every level on the second pass
+bist_scan          memory BIST on the RTL and every level's final netlist, scan
+                   shift through every chain of the final netlists
 =================  ==============================================================
