@@ -1,5 +1,5 @@
 # ============================================================================
-# pictures.mk : placement pictures of each level for runs/
+# pictures.mk : layout pictures of each level for runs/
 # ============================================================================
 
 # um per pixel; the top is five tiles wide
@@ -31,3 +31,27 @@ $(foreach level,$(FLOW_LEVELS),picture-final-$(level)): picture-final-%: build/%
 
 pictures-final: $(foreach level,$(FLOW_LEVELS),picture-final-$(level))
 
+
+# ============================================================================
+# README picture
+# ============================================================================
+
+# The routed top with its tiles, cells, macros, strips and port groups, from
+# the final DEFs of every level; wires and the supply grid are left out.
+# The text needs Qt's fonts, which the layout viewer loads only outside its
+# batch mode.
+PICTURE_README       := runs/pictures/mmc_top_readme.png
+PICTURE_README_WIDTH := 1100
+PICTURE_README_LEFS   = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                        $(foreach macro,$(sort $(foreach block,$(mmc_top_PARTITIONS),$($(block)_MACROS))),$(KIT_DIR)/lef/$(macro).lef)
+
+.PHONY: picture-readme
+picture-readme: build/mmc_top/final.done $(foreach block,$(mmc_top_PARTITIONS),build/$(block)/final.done)
+	mkdir -p runs/pictures
+	QT_QPA_PLATFORM=offscreen $(GDS_TOOL) -z -nc -rx -r flow/picture_top.py \
+	  -rd top_def=build/mmc_top/final/6_final.def \
+	  -rd blocks='$(foreach block,$(mmc_top_PARTITIONS),$(block)=build/$(block)/final/6_final.def)' \
+	  -rd lefs='$(PICTURE_README_LEFS)' -rd floorplan=build/mmc_top/floorplan/floorplan.json \
+	  -rd png=$(PICTURE_README) -rd width=$(PICTURE_README_WIDTH)
+
+pictures-final: picture-readme

@@ -5,8 +5,9 @@ Antvireo-MMC runs
 Each run that decided something has a record in this folder, named in the
 last column. WNS and TNS are setup figures at the slow corner. Hold, overflow
 and DRC are "none" where the stage reached does not give them yet. The
-placement pictures in ``pictures/`` are made by ``make pictures`` from the
-placed DEFs.
+pictures in ``pictures/`` are made from the DEFs of every level: the placed
+ones by ``make pictures``, the routed ones by ``make pictures-final``, and
+the README's picture of the routed top by ``make picture-readme``.
 
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 Run            Level       Stage reached   WNS                     TNS         Hold      Overflow      DRC    Area or figure              Record

@@ -11,7 +11,7 @@ with memory BIST and full scan. It has three levels: the top `mmc_top`, the
 scheduler partition `mmc_sched` and the channel partition `mmc_chan`, which is
 placed four times.
 
-![Placed top level with its five tiles](runs/pictures/mmc_top_place.png)
+![Routed top level: the five tiles with their SRAM macros, the north and south strips and the port groups](runs/pictures/mmc_top_readme.png)
 
 The design is specified in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), the ports between the
@@ -110,8 +110,8 @@ macro-pins-mmc_chan macro-pins-mmc_sched` reports the paths into the macros,
 check-sram-vias` checks the partitions' via landings on the SRAMs (the own
 check that stands in for the top's drc item in `signoff/pending`), `make
 ir-sources` writes the top's supply sources, `make pictures pictures-final`
-draws the layout pictures, and `make signoff` runs the whole sign-off of
-every level, the partitions first.
+draws the layout pictures (`make picture-readme` the one above), and `make
+signoff` runs the whole sign-off of every level, the partitions first.
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS is signed off, and open items stand in `signoff/pending`. It also needs
