@@ -65,4 +65,5 @@ ir_partition       the partitions' own IR drop, its diagnosis and fix
 route_second       second pass of every level to GDS, the top's congestion,
                    flat timing and the own scripts on the final layouts
 signoff_second     whole sign-off runs of every level on the second pass
+model_second       the two protocol models run against the frozen specification
 =================  ==============================================================
