@@ -2,6 +2,11 @@
 Flat timing of the top and its partitions
 ===========================================
 
+The figures of sections 2 to 4 are superseded by the flat timing of the
+final layouts in ``runs/route_second.rst``, section 4, where the scan paths
+of section 3 meet setup. The method of section 1, the failing inputs of
+section 5 and the limits of section 6 still hold.
+
 1. Setting
 ==========
 
@@ -93,19 +98,19 @@ the scheduler. Its pin is driven 10 ps earlier than the others by the top.
 
 The two routed runs compare as follows, at SS in ``func``.
 
-=============================  =============  =============
-Figure                         First routed   Second routed
-=============================  =============  =============
-top flip-flops, mean late      493.2 ps       481.0 ps
-channels, mean late            477.3 to 483.5 466.7 to 476.6
-scheduler, mean late           494.8 ps       482.1 ps
-insertion, most                525.3 ps       510.9 ps
-skew at setup                  90.6 ps        83.7 ps
-skew at hold                   84.4 ps        78.5 ps
-hold WNS (SS, FF)              +30.7, +8.9    +29.8, +8.4
-setup WNS                      -1044.1 ps     -1023.7 ps
-failing setup endpoints        75             46
-=============================  =============  =============
+=============================  =================  =================
+Figure                         First routed       Second routed
+=============================  =================  =================
+top flip-flops, mean late      493.2 ps           481.0 ps
+channels, mean late            477.3 to 483.5 ps  466.7 to 476.6 ps
+scheduler, mean late           494.8 ps           482.1 ps
+insertion, most                525.3 ps           510.9 ps
+skew at setup                  90.6 ps            83.7 ps
+skew at hold                   84.4 ps            78.5 ps
+hold WNS (SS, FF)              +30.7, +8.9        +29.8, +8.4
+setup WNS                      -1044.1 ps         -1023.7 ps
+failing setup endpoints        75                 46
+=============================  =================  =================
 
 3. Cause of the setup misses
 ============================

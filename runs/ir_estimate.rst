@@ -2,6 +2,14 @@
 IR-drop estimate of the top's grid
 =====================================
 
+Superseded by ``runs/signoff_second.rst`` (record "Second whole sign-off
+runs") and ``runs/ir_partition.rst`` (record "Partition IR drop"). This
+first estimate was made on an earlier die of 560.304 x 124.2 um with the
+plan's logic power. The top's M7 and M8 straps were later made twice as
+dense (4.32 um and 5.4 um), the partitions' M5 straps wider, and sign-off now
+measures the drop of every routed level at its workload's power. The M9
+pattern and its relation to the bumps still hold.
+
 1. Setting
 ==========
 

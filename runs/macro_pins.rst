@@ -2,6 +2,10 @@
 Paths into the SRAM macros' inputs
 =====================================
 
+The slacks of section 2 are superseded by the run on the final layouts in
+``runs/route_second.rst``, section 4. The method of section 1 and the failing
+inputs of section 3 still hold.
+
 1. Setting
 ==========
 

@@ -2,6 +2,11 @@
 First mutant runs of the benches
 ================================
 
+The scheduler's figures are superseded by ``runs/signoff_second.rst``,
+section 3, since the clock gate of its queue macros changed its mutant draw,
+and the coverage of section 4 by the whole sign-off runs of that record. The
+channel's and the top's results below still stand.
+
 1. Setting
 ==========
 

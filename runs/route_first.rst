@@ -2,6 +2,10 @@
 First clock trees and routing of every level
 ==============================================
 
+Superseded by ``runs/route_second.rst`` (record "Second pass of every
+level to GDS"), which took every level to GDS again. The figures below are
+those of the first pass.
+
 1. Setting
 ==========
 

@@ -56,11 +56,17 @@ Record             Content
 synth_first        first syntheses, cells per unit, choice of the codec's ``P``
 place_first        placement of every level, worst paths, fixes of the top
 ir_estimate        static drop of the floorplanned top, choice of the straps
+                   (superseded by signoff_second and ir_partition)
 route_first        clock trees, routing and GDS of every level, flat timing
+                   (superseded by route_second)
 mutants_first      first mutant runs of the three benches and their survivors
-flat_timing        flat timing across both levels, placed and routed
+                   (the scheduler's superseded by signoff_second)
+flat_timing        flat timing across both levels, placed and routed (figures
+                   superseded by route_second)
 macro_pins         every path ending at a macro's address, data or enable pin
-signoff_first      whole sign-off runs of the two partitions
+                   (figures superseded by route_second)
+signoff_first      whole sign-off runs of the two partitions (superseded by
+                   signoff_second)
 ir_partition       the partitions' own IR drop, its diagnosis and fix
 route_second       second pass of every level to GDS, the top's congestion,
                    flat timing and the own scripts on the final layouts

@@ -2,6 +2,10 @@
 First whole sign-off runs
 ================================
 
+Superseded by ``runs/signoff_second.rst`` (record "Second whole sign-off
+runs"), which ran every level whole on the final databases of the second
+pass. The figures below are those of the first pass.
+
 1. Channel partition
 ====================
 

@@ -170,7 +170,7 @@ rebuilt layouts equal the judged ones figure for figure (the flow repeats
 exactly at a fixed thread count), but their GDS files are new, and
 ``levels`` asks for partition runs on the same files. The channel, the
 scheduler and the top were therefore run whole once more, in that order, on
-the rebuilt layouts:
+the rebuilt layouts::
 
     SIGNOFF PASS mmc_chan: 27 passed   (setup +27.8 ps, hold +8.1 ps, as before)
     SIGNOFF PASS mmc_sched: 28 passed  (setup +42.1 ps, hold +5.4 ps, as before)
