@@ -164,14 +164,53 @@ The largest insertion is 495.3 ps against 595 ps, and the skew between
 registers joined by a path 77.5 ps against 100 ps. The level means lie
 between 471.4 and 480.3 ps. Hold is met by 8.3 ps at FF.
 
+The clock arrival at every register and macro clock pin, by level, is listed
+below in ps, late-derated in ``func`` at both corners. ``make flat-timing``
+was run again at commit ``02bc246`` on a copy of the same final databases and
+gave the same summary line for line; the FF columns are taken from that run's
+``build/ftiming/flat/FF.func/latency.rpt``.
+
+========  ======  =====  =====  ========  =========  =========  ========  =========  =========
+Level     Kind    Clock  Pins   SS least  SS mean    SS most    FF least  FF mean    FF most
+                                early     late       late       early     late       late
+========  ======  =====  =====  ========  =========  =========  ========  =========  =========
+top       flop    pclk   89     195.4     223.7      227.6      113.4     131.5      138.1
+top       flop    clk    4,444  405.0     474.5      486.5      239.1     282.1      294.1
+u_chan0   flop    clk    4,285  391.0     471.4      486.3      229.3     275.1      284.5
+u_chan0   macro   clk    4      398.9     468.1      477.4      234.0     275.9      285.9
+u_chan1   flop    clk    4,285  399.3     480.3      495.3      235.6     282.0      291.5
+u_chan1   macro   clk    4      407.2     477.1      486.4      240.3     282.8      292.8
+u_chan2   flop    clk    4,285  393.1     473.5      488.4      231.9     277.9      287.4
+u_chan2   macro   clk    4      400.9     470.2      479.5      236.6     278.7      288.7
+u_chan3   flop    clk    4,285  396.2     477.2      492.2      235.1     281.5      291.0
+u_chan3   macro   clk    4      404.1     474.0      483.3      239.8     282.3      292.3
+u_sched   flop    clk    4,569  414.0     475.8      480.6      243.0     279.2      283.8
+u_sched   macro   clk    8      420.8     483.5      489.1      246.2     281.4      283.1
+========  ======  =====  =====  ========  =========  =========  ========  =========  =========
+
 The macro-pin report (``make macro-pins-mmc_chan macro-pins-mmc_sched``, R10)
 found every path into a macro's address, data or enable pin to be a register
 and the collar mux, with worst slacks of +338.8 ps (channel, 1,184 paths) and
 +320.4 ps (scheduler, 1,756 paths) in ``func`` and ``bist``.
 
 The scan shift (``make scan-shift``) passed through every chain of every
-level on the final netlists (550, 573 and 596 shifts at 10 ns), and the
-four-state reset check (``make reset-x-final``) on every level's final
-netlist. The scan shift script was seen to fail on a netlist whose
+level on the final netlists (550, 573 and 596 shifts at 10 ns), and again at
+commit ``02bc246`` on the copy named above. The chain lengths it read are
+listed below. Every scan flip-flop passes its data inverted, so a chain of
+an odd number of flip-flops inverts and one of an even number does not.
+
+The chains are numbered within each level.
+
+==========  =======  =====  ======================================  ================
+Level       Chains   Clock  Flip-flops                              Inverting
+==========  =======  =====  ======================================  ================
+mmc_top     0        pclk   84                                      none
+mmc_top     1 to 11  clk    403 in 1, 3, 5, 7 and 9, 404 in others  1, 3, 5, 7, 9
+mmc_sched   0 to 11  clk    380 in 0, 4 and 8, 381 in others        all but 0, 4, 8
+mmc_chan    0 to 11  clk    357 in 0 to 10, 358 in 11               0 to 10
+==========  =======  =====  ======================================  ================
+
+The four-state reset check (``make reset-x-final``) passed on every level's
+final netlist. The scan shift script was seen to fail on a netlist whose
 ``scan_out`` gate took a data net in place of ``scan_en`` (chain 3 reaches
 nothing).
