@@ -60,7 +60,8 @@ Two changes, both in the commits named in the run table:
 - The 64x28 wrapper clocks its macro through a clock gate enabled by the
   macro's chip enable (``rtl/mmc_sram_64x28.sv``), since the queue macros are
   accessed in a few cycles of each command. Each queue macro then drew
-  1.63 mW at the workload instead of 4.05 mW.
+  1.63 mW instead of 4.05 mW, on the scheduler bench's first run
+  (``test=timers``), which sign-off takes for its power.
 - The partitions' M5 straps are 0.216 um wide at a pitch of 2.16 um
   (``flow/floorplan.py``), 20% of the M5 tracks; the partitions' global
   routes kept an overflow of 9 tracks or less.

@@ -33,9 +33,16 @@ SIGNOFF PASS in about 6.5 minutes. The report's lines::
              power_mw=33.519 setup_slack_ns=0.027759 hold_slack_ns=0.008125
     SIGNOFF PASS mmc_chan: 27 passed
 
-The channel's power is 33.5 mW at the workload, 26.2 mW of it in the four
-macros: 4 mW each that the specification assumes, and 2.55 mW each that
-their Liberty view charges to the clock pin on every edge. The channel's
+The channel's power is 33.5 mW, 26.2 mW of it in the four macros: 4 mW
+each that the specification assumes, and 2.55 mW each that their Liberty
+view charges to the clock pin on every edge. It is the power of the
+channel bench's first run, ``test=ecc_cases``, and not of a sustained
+workload, because the partitions' sign-off files name no workload run and
+sign-off then takes the first. Its report reads ``33.52 mW on the run
+test=ecc_cases, mode func, corner TT``. The scheduler's figure is likewise
+that of ``test=timers``.
+The top adds each tile at that power and its own logic at the top bench's
+``test=workload``. The channel's
 mutant survivors are those of the first runs (record "First mutant runs").
 
 3. Scheduler partition

@@ -1,0 +1,508 @@
+=================================
+Antvireo-MMC integration notes
+=================================
+
+Antvireo-MMC is delivered to the chip as one hard block, ``mmc_top``, in
+ASAP7. It holds the top level and five hardened tiles, four channel
+partitions (``mmc_chan``) and one scheduler partition (``mmc_sched``), with
+24 SRAM macros inside the tiles. The chip sees a rectangle with signal pins
+on its north, west and south edges, supply pins on M9, two clocks (``clk``
+at 900 MHz and ``pclk`` at 100 MHz, asynchronous to each other) and two
+active-low resets. The ports and registers are specified in
+``doc/interface.rst``, and the design in ``doc/spec.rst``.
+
+Measured figures come from the final databases of commit ``b69e03b``. Each
+stands once in this document, with the run record in ``runs/`` that gives
+it. The block is not signed off at the top (section 9).
+
+1. Outline
+==========
+
+1.1 Die and floorplan
+---------------------
+
+The die is 582.336 x 130.68 um (76,100 um2), derived in section 8.1.1 of the
+specification. Its origin is the south-west corner, and every coordinate
+below is in um from it. The parts of the floorplan are listed below.
+
+==============  ==================  ================  ==========================================
+Part            x                   y                 Content
+==============  ==================  ================  ==========================================
+core            12.096 to 580.176   2.16 to 128.52    standard-cell rows of the top
+west channel    2.16 to 12.096      2.16 to 128.52    wires from the west pins, no cells
+south strip     12.096 to 580.176   2.16 to 4.32      buffers of the PHY ports, under the tiles
+tile row        12.096 to 580.176   4.32 to 108.0     the five tiles and four gaps of 9.936 um
+north strip     12.096 to 580.176   108.0 to 128.52   stream pipelines, distributor, collector,
+                                                      sequencer, BIST controller, APB registers
+==============  ==================  ================  ==========================================
+
+The tiles stand west to east as listed below. None is rotated or mirrored.
+
+===========  ===========  =========  =================
+Instance     Master       x          Size
+===========  ===========  =========  =================
+``u_chan0``  mmc_chan     12.096     103.68 x 103.68
+``u_chan1``  mmc_chan     125.712    103.68 x 103.68
+``u_sched``  mmc_sched    239.328    113.616 x 103.68
+``u_chan2``  mmc_chan     362.88     103.68 x 103.68
+``u_chan3``  mmc_chan     476.496    103.68 x 103.68
+===========  ===========  =========  =================
+
+1.2 Layers
+----------
+
+The block uses every routing layer over its whole outline, as listed below.
+
+=========  ==============================================================
+Layers     Use
+=========  ==============================================================
+M1 to M6   signals and supply of the partitions inside their tiles
+M1 to M7   signals of the top, over the tiles on M7
+M8, M9     the top's supply grid, whose M9 straps are the supply pins
+=========  ==============================================================
+
+1.3 Pins
+--------
+
+Signal pins sit on the die edge, 0.024 um wide and 0.24 um deep, at a pitch
+of 0.288 um. They are placed by ``flow/floorplan.py`` from the groups below,
+and their places are those of the final DEF. Spans give the first and last
+pin centre.
+
+====================================  =====  =====  ====  ======================
+Ports                                 Edge   Layer  Pins  Span
+====================================  =====  =====  ====  ======================
+``s_axis_*``                          north  M5     67    x 271.596 to 290.604
+``clk``                               north  M5     1     x 291.180
+``m_axis_*``                          north  M5     68    x 291.756 to 311.052
+``scan_in[0]`` to ``scan_in[71]``     west   M4     72    y 31.500 to 51.948
+``scan_out[0]`` to ``scan_out[71]``   west   M4     72    y 52.236 to 72.684
+``test_mode``, ``scan_en``,           west   M4     5     y 72.972 to 74.124
+``bist_done``, ``bist_fail``,
+``bist_mode``
+``rst_n``, ``presetn``, ``pclk``      west   M4     3     y 74.700 to 75.276
+``apb_*``, ``irq``                    west   M4     82    y 75.852 to 99.180
+``phy0_*``                            south  M5     26    x 60.348 to 67.548
+``phy1_*``                            south  M5     26    x 173.964 to 181.164
+``phy2_*``                            south  M5     26    x 411.132 to 418.332
+``phy3_*``                            south  M5     26    x 524.748 to 531.948
+====================================  =====  =====  ====  ======================
+
+Each PHY group lies under its channel tile, facing the PHY outside the block.
+Every port has a buffer of its own inside the block. The east edge has no
+signal pin.
+
+1.4 Keep-outs
+-------------
+
+The chip places no cell and routes no wire over the block's outline, on any
+layer from M1 to M9. Wires reach the signal pins from outside the outline, on
+the pin's own layer. The block keeps its own cells 2.16 um inside its north,
+south and east edges and 12.096 um inside its west edge. The supply bumps
+over the block follow the lattice of section 4.2.
+
+2. Clocks
+=========
+
+2.1 Clock entry
+---------------
+
+``clk`` enters at the middle of the north edge (section 1.3) and drives one
+tree. The top's tree reaches its own registers and the clock pin of each
+tile, and each tile's own tree reaches its registers and SRAM clock pins.
+``pclk`` enters on the west edge and reaches the 89 registers on the APB
+side of the crossings. The partitions see only ``clk``.
+
+2.2 Latency for the chip's clock plan
+-------------------------------------
+
+Every register and macro clock pin of every level is aimed at one arrival
+T = 480 ps from the ``clk`` pin, late-derated at the slow corner
+(specification, section 8.3), and the specification allows at most 595 ps
+at any of them. The chip's clock plan must balance the arrival at the
+``clk`` pin against that latency. The port budgets of section 5 count from the mean
+arrival of the block's registers, so an arrival at the pin plus about
+480 ps is the edge at which the block launches and captures at its ports.
+
+The arrival measured at every level is listed below in ps, late-derated in
+functional mode (record ``route_second``, section 4, layout of commit
+``b69e03b``). The early figure is the least early-derated arrival. The timing
+views carry the same tree as their clock tree path (section 5.3).
+
+========  ======  =====  =====  ========  =========  =========  ========  =========  =========
+Level     Kind    Clock  Pins   SS least  SS mean    SS most    FF least  FF mean    FF most
+                                early     late       late       early     late       late
+========  ======  =====  =====  ========  =========  =========  ========  =========  =========
+top       flop    pclk   89     195.4     223.7      227.6      113.4     131.5      138.1
+top       flop    clk    4,444  405.0     474.5      486.5      239.1     282.1      294.1
+u_chan0   flop    clk    4,285  391.0     471.4      486.3      229.3     275.1      284.5
+u_chan0   macro   clk    4      398.9     468.1      477.4      234.0     275.9      285.9
+u_chan1   flop    clk    4,285  399.3     480.3      495.3      235.6     282.0      291.5
+u_chan1   macro   clk    4      407.2     477.1      486.4      240.3     282.8      292.8
+u_chan2   flop    clk    4,285  393.1     473.5      488.4      231.9     277.9      287.4
+u_chan2   macro   clk    4      400.9     470.2      479.5      236.6     278.7      288.7
+u_chan3   flop    clk    4,285  396.2     477.2      492.2      235.1     281.5      291.0
+u_chan3   macro   clk    4      404.1     474.0      483.3      239.8     282.3      292.3
+u_sched   flop    clk    4,569  414.0     475.8      480.6      243.0     279.2      283.8
+u_sched   macro   clk    8      420.8     483.5      489.1      246.2     281.4      283.1
+========  ======  =====  =====  ========  =========  =========  ========  =========  =========
+
+The skew between registers joined by a path, over both levels, is 77.5 ps
+at setup and 74.0 ps at hold at SS, and 46.1 ps and 44.8 ps at FF, against
+100 ps (same record). Clock uncertainty inside the block is 33 ps for setup
+and 8 ps for hold, with 5% on-chip variation on every cell and wire.
+
+3. Resets
+=========
+
+3.1 Reset ports
+---------------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Both are active low and asserted asynchronously. Each enters a reset
+synchronizer on its own clock, whose output passes two more registers, so
+the logic and the port gates take the reset on one clock edge, two to three
+cycles after the port falls. Each clock must therefore run while its reset
+is asserted. Inside the block each reset port is timed to one period of
+``clk`` (1.111 ns, or 10 ns in scan shift), without a hold check.
+
+3.2 Each reset alone
+--------------------
+
+What each reset does is listed below. The interface specification states it
+in full (sections 3.1 to 3.3).
+
+=================  ======================================  ====================================  =====================================
+Reset              Outputs while asserted                  Returned to reset values              Kept
+=================  ======================================  ====================================  =====================================
+``rst_n`` alone    ``s_axis_tready``, ``m_axis_tvalid``,   core registers, ``FAIL_QUEUE``,       remap table, ``SESSION_WORDS``,
+                   ``phyN_tx_valid``, ``phyN_rx_ready``    ``DEAD_DIES``, every die's state      ``OLDEST_PAGE``, ``NEWEST_PAGE``,
+                   at 0, ``phyN_flush`` at 1                                                     the APB side
+``presetn`` alone  ``apb_pready``, ``irq`` at 0            APB slave, ``pclk`` side of the       core registers and traffic
+                                                           crossings
+both together      all of the above                        all of the above, ``SESSION_WORDS``,  remap table
+                                                           ``OLDEST_PAGE``, ``NEWEST_PAGE``
+=================  ======================================  ====================================  =====================================
+
+A core reset sets ``EVENTS.CORE_RESET``, which raises ``irq`` once enabled.
+An APB access that is waiting when the core enters reset is carried out on
+the reset values after the release. ``s_axis_tready`` stays 0 after the
+release until firmware has enabled the block again and a record session has
+begun. An APB access in progress when ``presetn`` falls is abandoned. At
+power-up both resets are asserted together for at least 8 cycles of
+``pclk``, with both clocks running. The remap table is cleared by no reset
+and is undefined after power-up.
+
+3.3 PHY flush
+-------------
+
+``phyN_flush`` is 1 while the core logic is in reset. While it is 1 each
+PHY must discard every beat that it has taken and not yet carried out on the
+flash bus, and every read byte that it has not yet returned. The first byte
+after a core reset then answers the first read beat after it. The block
+resets and polls every die before it takes a stripe command again, because a
+die may still be busy with an operation that the reset cut short.
+
+4. Power
+========
+
+4.1 Supply rails
+----------------
+
+The block has one supply domain, VDD and VSS, with no power switch or level
+shifter. The supply pins are the M9 straps listed below, which run north to
+south from y = 2.151 to 128.529. Each VSS strap stands 2.6 um west of a VDD
+strap, so the straps form pairs.
+
+=====  ======  ========  ========  ==========  ==========
+Net    Straps  Width um  Pitch um  First x     Last x
+=====  ======  ========  ========  ==========  ==========
+VDD    68      1.6       8.333     21.635      579.946
+VSS    68      1.6       8.333     19.035      577.346
+=====  ======  ========  ========  ==========  ==========
+
+The corners of the timing views are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+FF (0.77 V, 0 C).
+
+4.2 Bump pattern
+----------------
+
+The IR-drop figures assume flip-chip bumps on a 25 um lattice, with each rail
+on every other site of every other row, so that each rail has its own 50 um
+grid and neighbouring bumps stand 35 um apart (``flow/ir/bumps.py``). The
+lattice is centred on the die with as many rows and columns as keep every
+16 um pad on it. On this die it has the rows listed below, where k counts
+the columns from 0.
+
+======  ======  ==================  =====
+Row y   Rail    Columns x           Bumps
+======  ======  ==================  =====
+15.34   VDD     16.168 + 50 k       12
+40.34   VSS     41.168 + 50 k       11
+65.34   VDD     16.168 + 50 k       12
+90.34   VSS     41.168 + 50 k       11
+115.34  VDD     16.168 + 50 k       12
+======  ======  ==================  =====
+
+The M9 strap pairs are set 4.167 um east of each bump column, so every pad
+covers two straps of its own net, except the westmost VDD column, whose pads
+cover one. Sign-off takes each bump as source points every 2 um along the
+straps under its pad, as written by ``make ir-sources`` into
+``signoff/mmc_top.sources.toml`` from the routed top's DEF. A chip bump array
+other than this one must be checked against the block's straps, and the drop
+measured again.
+
+4.3 IR-drop share
+-----------------
+
+The drops of the levels add, so the limit of 2.5% per rail is shared as
+2.2% for the top and 0.3% for each partition (specification, section 9). The
+static drop that sign-off measured at the power of section 4.4, at the
+typical corner, is listed below (record ``signoff_second``, layout of commit
+``b69e03b``).
+
+=============  =======  ========  ========
+Level          Share    VDD drop  VSS drop
+=============  =======  ========  ========
+``mmc_top``    2.2%     1.30%     1.31%
+``mmc_chan``   0.3%     0.13%     0.17%
+``mmc_sched``  0.3%     0.19%     0.19%
+=============  =======  ========  ========
+
+The bumps are ideal sources in these figures. Bump, redistribution and
+package resistance are the chip's and come on top.
+
+4.4 Power
+---------
+
+Sign-off's power check runs a bench on each final netlist with its extracted
+wires, in functional mode at the typical corner, with ``clk`` at 1.111 ns.
+At the top it adds each tile at its own partition run's power. The figures
+and the bench run that gave each are listed below (record ``signoff_second``,
+layout of commit ``b69e03b``). Sign-off's report of each level names its
+run.
+
+=================================  ==========  ======================  ==========================
+Level                              Power       Of it, SRAMs or tiles   Bench run
+=================================  ==========  ======================  ==========================
+``mmc_top``, its own logic         3.4 mW      none                    top, ``test=workload``
+``mmc_chan``, each of four         33.5 mW     26.2 mW in 4 SRAMs      channel, ``test=ecc_cases``
+``mmc_sched``                      40.2 mW     32.7 mW in 8 SRAMs      scheduler, ``test=timers``
+``mmc_top`` with its five tiles    177.7 mW    174.2 mW in the tiles   as above
+=================================  ==========  ======================  ==========================
+
+Only the top's own logic is measured on the sustained workload. The
+partitions' sign-off files name no workload run, so sign-off takes the first
+run of each partition's bench, and the tiles' figures are not those of the
+sustained workload. The SRAMs dominate either way. Each is charged the
+specification's assumed 4 mW per 256x64 or 1.5 mW per 64x28 macro, and its
+view adds 2.55 mW for the clock pin on every edge (0.13 mW for a 64x28 macro
+behind its clock gate). Every figure of this section and of section 4.3 is
+therefore an estimate.
+
+5. Timing at the ports
+======================
+
+5.1 Modes
+---------
+
+The block is timed in three modes, each with its own SDC in
+``constraints/``, as listed below.
+
+=========  =====================  =====================  =====================================
+Mode       ``clk``                ``pclk``               Inputs held constant
+=========  =====================  =====================  =====================================
+``func``   1.111 ns               10 ns                  ``test_mode`` 0, ``scan_en`` 0,
+                                                         ``bist_mode`` 0
+``bist``   1.111 ns               10 ns                  ``test_mode`` 0, ``scan_en`` 0,
+                                                         ``bist_mode`` 1
+``shift``  10 ns                  10 ns                  ``test_mode`` 1, ``scan_en`` 1,
+                                                         ``bist_mode`` 0
+=========  =====================  =====================  =====================================
+
+Paths between ``clk`` and ``pclk`` are bounded to one period of ``clk``
+(one shift period in ``shift``) and have no hold check, since each is a
+handshake synchronizer or data held stable behind one.
+
+5.2 Port budgets
+----------------
+
+Each port has the input or output delay below outside the block, against
+the block's mean register arrival of its clock (section 2.2), in every
+corner. The chip's path to or from the port must fit in that share. The
+block assumes a ``BUFx2_ASAP7_75t_R`` driver on every input and a load of
+10 fF on every output.
+
+================================================  =====  =========  =========  =========
+Ports                                             Clock  ``func``   ``bist``   ``shift``
+================================================  =====  =========  =========  =========
+``s_axis_*``, ``m_axis_*``                        clk    445 ps     445 ps     4,000 ps
+``phyN_*``                                        clk    555 ps     555 ps     4,000 ps
+``apb_*``, ``irq``                                pclk   4,500 ps   4,500 ps   4,000 ps
+``test_mode``, ``scan_en``, ``bist_*``,           clk    445 ps     445 ps     4,000 ps
+``scan_in[1:71]``, ``scan_out[1:71]``
+``scan_in[0]``, ``scan_out[0]``                   pclk   4,000 ps   4,000 ps   4,000 ps
+================================================  =====  =========  =========  =========
+
+The stream, PHY and APB budgets are the specification's. The test ports
+have 40% of their clock, and chain 0 holds the APB registers, so its two
+ports are timed against ``pclk``. The budgets of the partitions, which the
+top gives them, are derived in section 8.4 of the specification and stand in
+their hand-off files (section 7).
+
+5.3 Timing views
+----------------
+
+The Liberty views of each level are written from its final database on its
+extracted wires, with the clock tree built, one corner per session. They are
+timing models without power. Each carries, for every port, the setup and
+hold of inputs and the clock-to-output delay of outputs against the level's
+clock pin, and the tree's latency as its clock tree path. They are written
+from the functional mode's constraints, so the ``bist`` and ``shift`` modes
+are judged by the block's own sign-off and SDCs, not by the views. Paths
+inside an SRAM rest on the macros' typical-only Liberty with a derate of 10%
+at SS and FF, so those arcs are estimates.
+
+6. Test interface
+=================
+
+6.1 Scan
+--------
+
+``test_mode`` opens every clock gate and ``scan_en`` selects the scan input
+of every scan flip-flop. Both are 0 in function. In shift both clocks run at
+100 MHz (10 ns), since chain 0 shifts on ``pclk`` and every other chain on
+``clk``. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and each
+``scan_out`` bit leaves through an AND with ``scan_en``, so it is 0 outside
+shift. The reset synchronizers and the first stages of the data
+synchronizers are not scanned.
+
+The chains are listed below by level (record ``route_second``, section 4,
+final netlists of commit ``b69e03b``). Every scan flip-flop passes its data
+inverted, so a chain of an odd number of flip-flops inverts its data.
+
+===========  ===============  ======  =====  =============================  ==================
+Level        Ports            Chains  Clock  Flip-flops                     Inverting chains
+===========  ===============  ======  =====  =============================  ==================
+top          0                1       pclk   84                             none
+top          1 to 11          11      clk    403 on odd ports, 404 on even  1, 3, 5, 7, 9
+                                             ports and on 11
+``u_sched``  12 to 23         12      clk    380 on 12, 16 and 20,          all but 12, 16, 20
+                                             381 on the others
+``u_chanC``  24 + 12C to      12      clk    357 on the first eleven, 358   all but 35 + 12C
+             35 + 12C                        on 35 + 12C
+===========  ===============  ======  =====  =============================  ==================
+
+C is the channel, 0 to 3. A full load or unload therefore takes 404 shift
+cycles. The scan shift
+simulation passed alternating and random bits through every chain of every
+level's final netlist at 10 ns and compared them at the scan outputs (record
+``route_second``, section 4).
+
+6.2 Memory BIST
+---------------
+
+A rising edge of ``bist_mode`` starts one pass of March C- with a solid and a
+checkerboard background on all 24 macros at once, at the core clock.
+``bist_mode`` may rise only while no session is active, because the pass
+overwrites every macro, the remap table included. While it is 1 the stream
+and PHY ports stay idle. At the end ``bist_done`` rises and ``bist_fail`` is
+1 if any macro failed. Both hold until ``bist_mode`` falls. The register
+``BIST_RESULT`` names the failing macros and ``BIST_CYCLES`` counts the cycles
+from ``bist_mode`` rising to ``bist_done`` rising (interface specification,
+section 2.10).
+
+One pass took 5,135 cycles of ``clk`` in RTL and on the synthesized and final
+netlists, against a limit of 50,000 (record ``signoff_second``, layout of
+commit ``b69e03b``).
+
+6.3 Simulations of the test interface
+-------------------------------------
+
+The make targets below run the test interface in the simulator.
+
+======================  ==========================================================
+Target                  Run
+======================  ==========================================================
+``make bist-rtl``       memory BIST on the RTL of every level
+``make bist-final``     memory BIST on the final netlists of every level
+``make scan-final``     scan shift through every chain of the final netlists
+``make scan-shift``     the same at a chosen stage (``SCAN_STAGE``, final by
+                        default)
+``make reset-x-final``  four-state check that no control output is unknown after
+                        reset, on the final netlists
+======================  ==========================================================
+
+7. Hand-off files
+=================
+
+``make handoff`` builds the files below for each level into
+``build/handoff/LEVEL/``, where LEVEL is ``mmc_top``, ``mmc_chan`` or
+``mmc_sched``. The chip takes those of ``mmc_top``. Those of the partitions
+serve a flat check of the top or a change of a tile.
+
+===========================  ==============================================================
+File                         Content
+===========================  ==============================================================
+``LEVEL.gds``                layout, the top's with its tiles, every SRAM as an empty cell
+                             of its macro's name
+``LEVEL.lef``                abstract with pins, supply pins and obstructions
+``LEVEL_SS.lib``             timing view at SS (section 5.3)
+``LEVEL_TT.lib``             timing view at TT
+``LEVEL_FF.lib``             timing view at FF
+``LEVEL.v``                  final netlist, with the scan chains, clock trees and buffers
+``LEVEL_SS.spef``            extracted parasitics at SS
+``LEVEL_TT.spef``            extracted parasitics at TT
+``LEVEL_FF.spef``            extracted parasitics at FF
+``LEVEL.func.sdc``           functional mode (section 5)
+``LEVEL.bist.sdc``           at-speed BIST mode
+``LEVEL.shift.sdc``          scan shift mode
+``LEVEL.budgets.sdc``        partitions only: the port budgets that the top gives the
+                             partition (specification, section 8.4)
+===========================  ==============================================================
+
+The SDCs in ``constraints/`` set their port delays against the register
+nearest the mean clock arrival through a helper of the sign-off command.
+The hand-off SDCs are written out by the timer with that register named, so
+they read without the helper.
+
+8. Estimates
+============
+
+The figures listed below rest on models that are not silicon data, and are
+estimates.
+
+* The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_64x28``
+  abstracts. They have a LEF and a typical Liberty only, no GDS and no
+  simulation model of the kit's that suits, so the block's simulations use
+  the project's own models (``tests/models``). Every SRAM timing arc at SS
+  and FF is the typical one derated by 10%.
+* The GDS holds each SRAM as an empty cell. The chip must merge the real
+  macros' layouts, and DRC and LVS of the whole block must be repeated then.
+* SRAM power is the specification's assumption, and the IR-drop and power
+  figures of section 4 follow from it. The partitions' power is that of
+  their benches' first runs, not of the sustained workload (section 4.4).
+* The bumps are ideal sources on an assumed lattice (section 4.2).
+
+9. Open items
+=============
+
+The items below are open at this layout.
+
+* The top is not signed off. Its last whole sign-off run passed every check
+  but ``drc``, on 2,965 markers of rule M4.W.3 that lie on the SRAMs' M4
+  supply stripes inside the partitions. At the top, sign-off takes the SRAMs
+  inside the partitions as empty cells, and the partitions' own runs pass
+  with the same geometry. The item stands in ``signoff/pending`` as a
+  ``tool:`` row, and ``make check-sram-vias`` stands in for it (record
+  ``signoff_second``).
+* Four mutants of the scheduler survive its bench and need better bench runs
+  (record ``signoff_second``, section 3).
+* The top's global route keeps an overflow of about 100 tracks against the
+  router's adjusted capacity, with no gcell edge short of real tracks
+  (record ``route_second``).
+* The layout holds 127,021 cells, 4% over the planned 122,000 (record
+  ``route_second``).
+* The hand-off target and the BIST and scan simulations of the final
+  netlists (section 6.3) are new, and their first runs are still to be
+  recorded.
