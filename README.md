@@ -16,7 +16,10 @@ placed four times.
 The design is specified in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), the ports between the
 levels in [doc/partitions.rst](doc/partitions.rst), and the review findings
-with their tests in [doc/design_review.rst](doc/design_review.rst).
+with their tests in [doc/design_review.rst](doc/design_review.rst). How the
+chip takes the block, with its outline, clock latency, supply, port budgets,
+test interface and hand-off files, is described in
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
@@ -123,6 +126,7 @@ committed.
 
 | Folder | Content |
 |---|---|
+| `doc/` | specification, interfaces, review table and integration notes |
 | `rtl/` | SystemVerilog of every level, one module per file |
 | `tests/` | testbenches, flash and PHY model, macro models, test vectors |
 | `model/` | reference model in Python and the protocol models |
