@@ -76,10 +76,10 @@ def read_def(path):
 
 
 def footprint(x, y, size, orient):
-    width, height = size
+    along_x, along_y = size
     if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return (x, y, x + width, y + height)
+        along_x, along_y = along_y, along_x
+    return (x, y, x + along_x, y + along_y)
 
 
 sizes = read_sizes(lefs.split())
@@ -247,25 +247,18 @@ painter.setFont(font)
 bar_px = max(3.0, font_px / 4)
 
 
-def write(string, x, y, align, size=font_px, box=False):
-    """Text at pixel (x, y), anchored by align: a Qt alignment of the point."""
-    font.setPixelSize(size)
-    painter.setFont(font)
+def write(string, x, y, align, box=False):
+    """Text centred on y, with its left end, centre or right end at x."""
     metrics = pya.QFontMetricsF(font)
-    text_width = metrics.horizontalAdvance(string) if hasattr(metrics, "horizontalAdvance") \
-        else metrics.width(string)
-    text_height = metrics.height()
+    text_width = metrics.horizontalAdvance(string)
     left = {"left": x, "centre": x - text_width / 2, "right": x - text_width}[align]
-    rect = pya.QRectF(left, y - text_height / 2, text_width, text_height)
+    rect = pya.QRectF(left, y - metrics.height() / 2, text_width, metrics.height())
     if box:
         painter.setPen(pya.QPen(pya.QColor("#909090")))
         painter.setBrush(pya.QBrush(pya.QColor("#ffffff")))
-        painter.drawRoundedRect(rect.adjusted(-size * 0.35, -size * 0.1, size * 0.35, size * 0.1), 3, 3)
+        painter.drawRoundedRect(rect.adjusted(-font_px * 0.35, -font_px * 0.1, font_px * 0.35, font_px * 0.1), 3, 3)
     painter.setPen(pya.QPen(colour("text")))
-    baseline = y + (metrics.ascent() - metrics.descent()) / 2
-    painter.drawText(pya.QPointF(left, baseline), string)
-    font.setPixelSize(font_px)
-    painter.setFont(font)
+    painter.drawText(pya.QPointF(left, y + (metrics.ascent() - metrics.descent()) / 2), string)
     return rect
 
 
