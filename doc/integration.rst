@@ -462,9 +462,9 @@ File                         Content
 ===========================  ==============================================================
 
 The SDCs in ``constraints/`` set their port delays against the register
-nearest the mean clock arrival through a helper of the sign-off command.
-The hand-off SDCs are written out by the timer with that register named, so
-they read without the helper.
+nearest the mean clock arrival, which a procedure of the sign-off command
+(``/opt/signoff/sdc.tcl``) finds. The hand-off SDCs are written out by the
+timer with that register named, so they read without the sign-off command.
 
 8. Estimates
 ============
