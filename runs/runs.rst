@@ -5,8 +5,9 @@ Antvireo-MMC runs
 Each run that decided something has a record in this folder, named in the
 last column. WNS and TNS are setup figures at the slow corner. Hold, overflow
 and DRC are "none" where the stage reached does not give them yet. The
-placement pictures in ``pictures/`` are made by ``make pictures`` from the
-placed DEFs.
+pictures in ``pictures/`` are made from the DEFs of every level: the placed
+ones by ``make pictures``, the routed ones by ``make pictures-final``, and
+the README's picture of the routed top by ``make picture-readme``.
 
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 Run            Level       Stage reached   WNS                     TNS         Hold      Overflow      DRC    Area or figure              Record
@@ -56,15 +57,22 @@ Record             Content
 synth_first        first syntheses, cells per unit, choice of the codec's ``P``
 place_first        placement of every level, worst paths, fixes of the top
 ir_estimate        static drop of the floorplanned top, choice of the straps
+                   (superseded by signoff_second and ir_partition)
 route_first        clock trees, routing and GDS of every level, flat timing
+                   (superseded by route_second)
 mutants_first      first mutant runs of the three benches and their survivors
-flat_timing        flat timing across both levels, placed and routed
+                   (the scheduler's superseded by signoff_second)
+flat_timing        flat timing across both levels, placed and routed (figures
+                   superseded by route_second)
 macro_pins         every path ending at a macro's address, data or enable pin
-signoff_first      whole sign-off runs of the two partitions
+                   (figures superseded by route_second)
+signoff_first      whole sign-off runs of the two partitions (superseded by
+                   signoff_second)
 ir_partition       the partitions' own IR drop, its diagnosis and fix
 route_second       second pass of every level to GDS, the top's congestion,
                    flat timing and the own scripts on the final layouts
 signoff_second     whole sign-off runs of every level on the second pass
 bist_scan          memory BIST on the RTL and every level's final netlist, scan
                    shift through every chain of the final netlists
+model_second       the two protocol models run against the frozen specification
 =================  ==============================================================

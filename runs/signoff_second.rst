@@ -33,9 +33,16 @@ SIGNOFF PASS in about 6.5 minutes. The report's lines::
              power_mw=33.519 setup_slack_ns=0.027759 hold_slack_ns=0.008125
     SIGNOFF PASS mmc_chan: 27 passed
 
-The channel's power is 33.5 mW at the workload, 26.2 mW of it in the four
-macros: 4 mW each that the specification assumes, and 2.55 mW each that
-their Liberty view charges to the clock pin on every edge. The channel's
+The channel's power is 33.5 mW, 26.2 mW of it in the four macros: 4 mW
+each that the specification assumes, and 2.55 mW each that their Liberty
+view charges to the clock pin on every edge. It is the power of the
+channel bench's first run, ``test=ecc_cases``, and not of a sustained
+workload, because the partitions' sign-off files name no workload run and
+sign-off then takes the first. Its report reads ``33.52 mW on the run
+test=ecc_cases, mode func, corner TT``. The scheduler's figure is likewise
+that of ``test=timers``.
+The top adds each tile at that power and its own logic at the top bench's
+``test=workload``. The channel's
 mutant survivors are those of the first runs (record "First mutant runs").
 
 3. Scheduler partition
@@ -170,7 +177,7 @@ rebuilt layouts equal the judged ones figure for figure (the flow repeats
 exactly at a fixed thread count), but their GDS files are new, and
 ``levels`` asks for partition runs on the same files. The channel, the
 scheduler and the top were therefore run whole once more, in that order, on
-the rebuilt layouts:
+the rebuilt layouts::
 
     SIGNOFF PASS mmc_chan: 27 passed   (setup +27.8 ps, hold +8.1 ps, as before)
     SIGNOFF PASS mmc_sched: 28 passed  (setup +42.1 ps, hold +5.4 ps, as before)
