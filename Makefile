@@ -26,7 +26,7 @@ include model/model.mk
 # ============================================================================
 
 # The mutants and the layout run side by side: together about 12 cores.
-test: model-test reset-x check-function
+test: model-test reset-x bist-rtl check-function
 	$(MAKE) --no-print-directory -j 2 check-mutants check-placed
 
 check-placed:
@@ -58,7 +58,7 @@ check-early: $(foreach level,$(LEVELS),early-$(level))
 # ============================================================================
 
 SIGNOFF_OUT     := build/signoff
-SIGNOFF_SCRIPTS := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-shift \
+SIGNOFF_SCRIPTS := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-final bist-final \
                    reset-x-final check-final check-sram-vias
 
 # Every level is built to GDS through its ECO stage, partitions first. The

@@ -17,6 +17,14 @@
 import re
 import pya
 
+
+# The layout viewer takes SystemExit with a message as a clean exit, so
+# the message is printed and the exit status given by number.
+def stop(message):
+    print(message)
+    raise SystemExit(1)
+
+
 M4 = pya.LayerInfo(40, 0)
 
 
@@ -28,14 +36,14 @@ def lef_stripes(path):
     for net in ("VDD", "VSS"):
         block = re.search(r"PIN %s\b(.*?)END %s" % (net, net), text, re.S)
         if block is None:
-            raise SystemExit(f"check_sram_vias.py: no pin {net} in {path}")
+            stop(f"check_sram_vias.py: no pin {net} in {path}")
         for layer, body in re.findall(r"LAYER (\S+) ;(.*?)(?=LAYER|END)", block.group(1), re.S):
             if layer != "M4":
                 continue
             for rect in re.findall(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", body):
                 rects.append(tuple(float(v) for v in rect))
     if not rects:
-        raise SystemExit(f"check_sram_vias.py: no M4 supply stripe in {path}")
+        stop(f"check_sram_vias.py: no M4 supply stripe in {path}")
     return name, (size, rects)
 
 
@@ -49,21 +57,21 @@ for master, x, y, orient in re.findall(r"- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\
     if master not in masters:
         continue
     if orient != "N":
-        raise SystemExit(f"check_sram_vias.py: {master} placed {orient}; only N is handled")
+        stop(f"check_sram_vias.py: {master} placed {orient}; only N is handled")
     (width, height), rects = masters[master]
     ox, oy = int(x) / units, int(y) / units
     outlines.append(pya.DBox(ox, oy, ox + width, oy + height))
     for x0, y0, x1, y1 in rects:
         stripes.append(pya.DBox(ox + x0, oy + y0, ox + x1, oy + y1).enlarged(0.001, 0.001))
 if not stripes:
-    raise SystemExit("check_sram_vias.py: no SRAM placed in the DEF")
+    stop("check_sram_vias.py: no SRAM placed in the DEF")
 
 layout = pya.Layout()
 layout.read(gds)
 cell = layout.cell(top)
 m4 = layout.find_layer(M4)
 if cell is None or m4 is None:
-    raise SystemExit(f"check_sram_vias.py: no cell {top} or no M4 in {gds}")
+    stop(f"check_sram_vias.py: no cell {top} or no M4 in {gds}")
 
 checked = 0
 faults = []
@@ -82,7 +90,7 @@ for inst in cell.each_inst():
 for fault in faults[:20]:
     print(f"FAULT {fault}")
 if checked == 0:
-    raise SystemExit(f"check_sram_vias.py: no M4 via landing on an SRAM in {gds}")
+    stop(f"check_sram_vias.py: no M4 via landing on an SRAM in {gds}")
 verdict = "PASS" if not faults else "FAIL"
 print(f"SRAM_VIAS {top} {verdict}: {checked} M4 via landings over {len(outlines)} SRAMs, "
       f"{len(faults)} off their {len(stripes)} supply stripes")

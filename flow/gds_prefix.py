@@ -14,6 +14,14 @@
 
 import pya
 
+
+# The layout viewer takes SystemExit with a message as a clean exit, so
+# the message is printed and the exit status given by number.
+def stop(message):
+    print(message)
+    raise SystemExit(1)
+
+
 layout = pya.Layout()
 layout.read(gds)
 renamed = 0
@@ -22,6 +30,6 @@ for cell in layout.each_cell():
         cell.name = f"{prefix}_{cell.name}"
         renamed += 1
 if renamed == 0:
-    raise SystemExit(f"gds_prefix.py: no via cell in {gds}")
+    stop(f"gds_prefix.py: no via cell in {gds}")
 layout.write(gds)
 print(f"gds_prefix.py: {renamed} via cells of {gds} renamed to {prefix}_VIA_*")
