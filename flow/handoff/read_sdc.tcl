@@ -11,12 +11,17 @@ link_design $name
 
 # The file must stand alone, without the sign-off helper or any other file
 set file [open $::env(HANDOFF_SDC)]
-set sources [regexp -all -inline -line {^\s*source\s.*$} [read $file]]
+set lines [split [read $file] "\n"]
 close $file
+set sources [lsearch -all -inline -regexp $lines {^\s*source\s}]
 
+# An error names only the line, which is quoted with it
 set view $::env(HANDOFF_VIEW)
 set mode $::env(HANDOFF_MODE)
 if {[catch { with_output_to_variable text [list read_sdc $::env(HANDOFF_SDC)] } message]} {
+  if {[regexp {, (\d+) } $message -> number]} {
+    append message " at: [string range [lindex $lines [expr {$number - 1}]] 0 160]"
+  }
   puts "READBACK $view $mode FAIL $message"
   exit 1
 }
