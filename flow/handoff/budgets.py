@@ -122,15 +122,15 @@ for bit, base, direction in ports:
 # Budget file, table by table
 lines = [
     f"# {args.level} port budgets in mode {args.mode}, in ps, as {args.config} states",
-    f"# them and the mode's SDC applies them: against the mean clock arrival at the",
-    f"# partition's registers, which the reference pin stands for. Written by",
+    "# them and the mode's SDC applies them: against the mean clock arrival at the",
+    "# partition's registers, which the reference pin stands for. Written by",
     f"# flow/handoff/budgets.py from {args.sdc}.",
     "",
     *clocks,
 ]
 for (table, kind, clock, reference, low, high), bits in sorted(groups.items(), key=lambda item: item[0][:2]):
     names = tables[table]["name"]
-    lines += ["", f"# {kind}s of {' '.join([names] if isinstance(names, str) else names)}"]
+    lines += ["", f"# {kind}s named {' '.join([names] if isinstance(names, str) else names)}"]
     where = f"-clock [get_clocks {{{clock}}}]" + (f" -reference_pin [get_pins {{{reference}}}]" if reference else "")
     for side, value in (("min", low), ("max", high)):
         lines.append(f"set_{kind}_delay {value:g} {where} -{side} [get_ports {{{port_list(bits, widths)}}}]")
