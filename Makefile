@@ -19,6 +19,7 @@ include flow/pictures.mk
 include flow/verify.mk
 include flow/bist.mk
 include flow/timing/timing.mk
+include flow/handoff.mk
 include model/model.mk
 
 # ============================================================================
