@@ -286,6 +286,8 @@ build/$(1)/final.done: build/$(1)/final.inputs
 
 # ---------------------------------------------------------------- ECO: repair in every mode on extracted wires
 
+# The netlist kept is the final report's, without fillers, decaps and taps.
+
 build/$(1)/eco.inputs: build/$(1)/final.done $(foreach block,$($(1)_PARTITIONS),build/$(block)/eco.done) FORCE
 	@$$(call stage_inputs,$$(call stage_results,$(1))/6_final.odb build/$(1)/final/6_final.spef \
 	  $$(call eco_sdcs,$(1)) flow/$(1)/config.mk $$(FLOW_COMMON) $$(FLOW_HOOKS)/eco.tcl $$(FLOW_HOOKS)/final_rc.tcl \
@@ -303,6 +305,7 @@ build/$(1)/eco.done: build/$(1)/eco.inputs
 	STAGE_ODB=$$(call eco_results,$(1))/6_final.odb STAGE_DEF=build/$(1)/eco/6_final.def STAGE_NETLIST=build/$(1)/eco/6_final.v \
 	  $$(call layout_tcl,$$(FLOW_HOOKS)/save.tcl,build/$(1)/eco/save.log)
 	cp $$(call eco_results,$(1))/6_final.odb $$(call eco_results,$(1))/6_final.spef $$(call eco_results,$(1))/6_final.gds build/$(1)/eco/
+	cp $$(call eco_results,$(1))/6_final.v build/$(1)/eco/6_final.v
 	$(if $(filter $(1),$(mmc_top_PARTITIONS)),$$(GDS_TOOL) -b -r flow/gds_prefix.py -rd gds=build/$(1)/eco/6_final.gds -rd prefix=$(1))
 	$$(call eco_session,$(1),build/$(1)/eco/6_final.odb,build/$(1)/eco/6_final.spef,0,after)
 	REPORT_ODB=build/$(1)/eco/6_final.odb REPORT_SDC=constraints/$(1).flow.sdc \
