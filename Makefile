@@ -18,6 +18,7 @@ include flow/ir/ir.mk
 include flow/pictures.mk
 include flow/verify.mk
 include flow/timing/timing.mk
+include flow/cells.mk
 include model/model.mk
 
 # ============================================================================
