@@ -45,6 +45,10 @@ flat final     all levels  flat timing     +38.0 ps                0           +
 signoff 2      mmc_chan    sign-off        +27.8 ps                0           +8.1 ps   16 tracks     0      SIGNOFF PASS                signoff_second
 signoff 2      mmc_sched   sign-off        +42.1 ps                0           +5.4 ps   3 tracks      0      SIGNOFF PASS                signoff_second
 signoff 2      mmc_top     sign-off        +14.1 ps                0           +8.0 ps   100 tracks    2,965  SIGNOFF OPEN                signoff_second
+cells A        mmc_top     global route    +0.8 ps                 0           +12.6 ps  147 tracks    none   26,176 own cells            top_cells
+cells B        mmc_top     global route    -10.3 ps                -34.7 ps    +10.9 ps  113 tracks    none   17,765, edge repair off     top_cells
+cells C to G   mmc_top     global route    +84.8 to +104.0 ps      0           +10.0 ps  19 to 273     none   17,796 to 15,528 cells      top_cells
+cells H        mmc_top     global route    +93.1 and +98.8 ps      0           +10.0 ps  31 and 51     none   15,329 and 15,053 cells     top_cells
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -64,4 +68,6 @@ ir_partition       the partitions' own IR drop, its diagnosis and fix
 route_second       second pass of every level to GDS, the top's congestion,
                    flat timing and the own scripts on the final layouts
 signoff_second     whole sign-off runs of every level on the second pass
+top_cells          the top's own cells by purpose, stage and path, their causes,
+                   and trials of the fixes to global route
 =================  ==============================================================
