@@ -9,9 +9,8 @@ CELLS_OUT    := build/$(CELLS_LEVEL)/cells
 CELLS_STAGES := 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized \
                 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_final
 
-# Names that the layout steps give their cells; the hold buffers and the
-# setup repeaters are also traced on their own where they lie on no
-# endpoint's worst path.
+# Names that the layout steps give their cells. Hold buffers and setup
+# repeaters on no endpoint's worst path are traced through their own output.
 CELLS_ADDED  := ^(hold|rebuffer|load_slew|wire|max_length|remap|split|clone|input|output|scan_out_|clk_pad|clk_align)[0-9_]
 CELLS_HOLD   := ^hold[0-9]
 CELLS_SETUP  := ^(rebuffer|remap|wire|split|clone)[0-9]
