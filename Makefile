@@ -20,6 +20,7 @@ include flow/verify.mk
 include flow/bist.mk
 include flow/timing/timing.mk
 include flow/handoff.mk
+include flow/cells.mk
 include model/model.mk
 
 # ============================================================================
