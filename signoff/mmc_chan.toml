@@ -11,6 +11,11 @@ design = "designs/mmc_chan.json"
 [limits]
 size_ratio = 1.0
 
+# Power and IR drop from random traffic with the PHY always ready, the channel at full pace; the bench has no
+# run named workload, and its first run, the default, tests one unit
+[power]
+workload = "test=random,seed=2,phy_ready=always,phy_rx_latency=7"
+
 [files]
 synth = "build/mmc_chan/synth/synth.v"
 def   = "build/mmc_chan/eco/6_final.def"

@@ -11,6 +11,11 @@ design = "designs/mmc_sched.json"
 [limits]
 size_ratio = 1.0
 
+# Power and IR drop from random stripe traffic on all four lanes; the bench has no
+# run named workload, and its first run, the default, tests one unit
+[power]
+workload = "test=random,seed=1"
+
 [files]
 synth = "build/mmc_sched/synth/synth.v"
 def   = "build/mmc_sched/eco/6_final.def"
