@@ -43,6 +43,8 @@ export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 # Placement
 # ============================================================================
 
+export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/hooks/port_buffers.tcl
+export DONT_BUFFER_PORTS      = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
@@ -54,12 +56,14 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/hooks/place_repair.tcl
 # ============================================================================
 
 # One BUFx12 tree of LVT cells per clock, padded at its root up to the
-# level's latency target (CLOCK_TARGET_PS, set by flow.mk). The padding is
-# RVT, so that the trim after routing can swap either way: a padding buffer
-# to LVT for less delay, a tree buffer to RVT for more.
+# level's latency target (CLOCK_TARGET_PS, set by flow.mk). The padding takes
+# RVT or LVT sizes, for steps finer than one buffer (RVT alone left a
+# partition clock pin 10 ps over its target), and the trim after routing
+# swaps any trunk or padding buffer to its other flavour.
 export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30
 export CLOCK_PAD_CELLS        = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
-                                BUFx12_ASAP7_75t_R
+                                BUFx12_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                                BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/hooks/cts_setup.tcl
 
 # Hold is repaired at the fast corner with margin for flat timing, which read
@@ -75,6 +79,7 @@ export SETUP_SLACK_MARGIN     = 0
 # ============================================================================
 
 export SKIP_REPORT_METRICS    = 1
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/hooks/dont_use.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Filler cells only: the platform has no metal fill rules

@@ -85,9 +85,11 @@ clock_settings = CLOCK_TARGET_PS=$($(1)_CLOCK_TARGET) CLOCK_TOLERANCE_PS=$(CLOCK
 partition_latency = $(foreach block,$($(1)_PARTITIONS),$(block) \
   $(shell sed -n 's/^CLOCK clk flops [0-9]* mean \([0-9.]*\) .*/\1/p' build/$(block)/eco/report.log 2>/dev/null | tail -1))
 
-# The ECO stage times every mode of sign-off, at zero margin unless told
+# The ECO stage times every mode of sign-off. Its setup read 1.5 ps better
+# than sign-off's on the channel and its hold 4 ps worse, so setup has a
+# margin of 5 ps and hold none.
 ECO_MODES        := func bist shift
-ECO_SETUP_MARGIN ?= 0
+ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 0
 ECO_MARGINS       = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 mmc_chan_MAX_LAYER  := M6
@@ -162,7 +164,8 @@ build/$(1)/floorplan.done: build/$(1)/floorplan.inputs
 
 build/$(1)/place.inputs: build/$(1)/floorplan.done FORCE
 	@$$(call stage_inputs,$$(call stage_results,$(1))/2_floorplan.odb flow/$(1)/config.mk $$(FLOW_COMMON) \
-	  $$(FLOW_HOOKS)/scan_stitch.tcl $$(FLOW_HOOKS)/place_repair.tcl $$(FLOW_HOOKS)/save.tcl,$$(LAYOUT_DONT_USE), \
+	  $$(FLOW_HOOKS)/port_buffers.tcl $$(FLOW_HOOKS)/scan_stitch.tcl $$(FLOW_HOOKS)/place_repair.tcl \
+	  $$(FLOW_HOOKS)/save.tcl,$$(LAYOUT_DONT_USE), \
 	  $$(call stage_results,$(1))/3_place.odb build/$(1)/place/3_place.def)
 
 build/$(1)/place.done: build/$(1)/place.inputs
@@ -236,6 +239,7 @@ build/$(1)/grt.done: build/$(1)/grt.inputs
 	rm -rf build/$(1)/grt && mkdir -p build/$(1)/grt
 	$$(call run_flow,$(1),$(call level_routed_flow,$(1)) do-grt,build/$(1)/grt/flow.log)
 	cp $$(call stage_reports,$(1))/congestion.rpt build/$(1)/grt/ 2>/dev/null || true
+	cp $$(call stage_reports,$(1))/congestion_post_recover_power.rpt build/$(1)/grt/ 2>/dev/null || true
 	$$(call save_stage,$(1),5_1_grt,grt)
 	touch $$@
 
@@ -277,7 +281,7 @@ build/$(1)/final.done: build/$(1)/final.inputs
 	  REPORT_LIBS_WC='$$(KIT_LIBS_WC) $$(call level_routed_libs,$(1))' \
 	  REPORT_LIBS_BC='$$(KIT_LIBS_BC) $$(foreach macro,$($(1)_MACROS),$$(KIT_LIB_DIR)/$$(macro).lib) $$(foreach block,$($(1)_PARTITIONS),build/$$(block)/views/$$(block)_BC.lib)' \
 	  REPORT_SPEF=build/$(1)/final/6_final.spef REPORT_OUT=build/$(1)/final REPORT_DRC=build/$(1)/route/5_route_drc.rpt \
-	  REPORT_GRT_LOG=build/$(1)/grt/flow.log $$(call clock_settings,$(1)) \
+	  REPORT_GRT_LOG=build/$(1)/grt/flow.log REPORT_GRT_CONGESTION=build/$(1)/grt/congestion_post_recover_power.rpt $$(call clock_settings,$(1)) \
 	  PLATFORM_DIR=$$(KIT_DIR) $$(call layout_tcl,$$(FLOW_HOOKS)/route_report.tcl,build/$(1)/final/report.log) \
 	  || { tail -20 build/$(1)/final/report.log; exit 1; }
 	@grep "^FIGURE\|^CLOCK\|^CHECK" build/$(1)/final/report.log
@@ -312,7 +316,7 @@ build/$(1)/eco.done: build/$(1)/eco.inputs
 	  REPORT_LIBS_WC='$$(KIT_LIBS_WC) $$(call level_routed_libs,$(1))' \
 	  REPORT_LIBS_BC='$$(call level_routed_libs_bc,$(1))' \
 	  REPORT_SPEF=build/$(1)/eco/6_final.spef REPORT_OUT=build/$(1)/eco REPORT_DRC=build/$(1)/route/5_route_drc.rpt \
-	  REPORT_GRT_LOG=build/$(1)/grt/flow.log $$(call clock_settings,$(1)) \
+	  REPORT_GRT_LOG=build/$(1)/grt/flow.log REPORT_GRT_CONGESTION=build/$(1)/grt/congestion_post_recover_power.rpt $$(call clock_settings,$(1)) \
 	  PLATFORM_DIR=$$(KIT_DIR) $$(call layout_tcl,$$(FLOW_HOOKS)/route_report.tcl,build/$(1)/eco/report.log) \
 	  || { tail -20 build/$(1)/eco/report.log; exit 1; }
 	@grep -h "^ECO" build/$(1)/eco/before.log build/$(1)/eco/after.log

@@ -2,6 +2,8 @@
 # cts_setup.tcl : clock wire estimate before the tree
 # ============================================================================
 
+source [file join [file dirname [info script]] dont_use.tcl]
+
 # The tree is routed on M4 to M6, so its wires are estimated on M5 rather
 # than by the platform's clock average, which is nearly three times as
 # resistive.

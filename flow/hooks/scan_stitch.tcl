@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl : scan chains stitched by location
+# scan_stitch.tcl : scan chains stitched by clock gate and location
 # ============================================================================
 
 # Runs after global placement. The chain ports are the scan_in bits that
@@ -79,6 +79,17 @@ proc clock_root {iterm} {
   return ""
 }
 
+# The clock gate in front of a flip-flop, or its clock net where none is
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] && [string match ICG* [[[$candidate getInst] getMaster] getName]]} {
+      return [[$candidate getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -87,7 +98,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 21 "no clock port reaches [$inst getName]"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $root [list $inst $x $y]
+  dict lappend domains $root [list $inst $x $y [clock_gate [$inst findITerm CLK]]]
 }
 
 # ============================================================================
@@ -122,6 +133,24 @@ set order [lsort -command {apply {{a b} {
   expr {[llength [dict get $domains $a]] - [llength [dict get $domains $b]]}
 }}} [dict keys $domains]]
 
+# The flip-flops behind one clock gate stay together in a chain, since
+# neighbours behind different gates see the skew between the gates' branches
+# on every shift path: 19.5 ps at the fast corner at the top, which hold
+# repair met with buffers. Groups follow each other by their mean height,
+# and the flip-flops of a group by their own.
+proc order_by_gate {flops direction} {
+  set groups {}
+  foreach entry $flops { dict lappend groups [lindex $entry 3] $entry }
+  set keyed {}
+  dict for {gate members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 2 }]] / double([llength $members])}]
+    lappend keyed [list $mean [lsort -integer -$direction -index 2 $members]]
+  }
+  set ordered {}
+  foreach group [lsort -real -$direction -index 0 $keyed] { lappend ordered {*}[lindex $group 1] }
+  return $ordered
+}
+
 set chains {}
 foreach root $order {
   set flops [dict get $domains $root]
@@ -133,8 +162,8 @@ foreach root $order {
     set last [expr {($s + 1) * $count / $strips - 1}]
     set strip [lrange $by_x $first $last]
     set half [expr {[llength $strip] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+    set down [order_by_gate [lrange $strip 0 [expr {$half - 1}]] decreasing]
+    set up [order_by_gate [lrange $strip $half end] increasing]
     lappend chains [list $root [lmap entry [concat $down $up] { lindex $entry 0 }]]
   }
 }
@@ -164,12 +193,24 @@ foreach chain $chains bit $chain_bits {
     utl::warn FLW 24 "chain $bit of $root holds [llength $insts] flip-flops, over the planned $max_length"
   }
 
+  # The port drives the chain through a buffer of its own beside the port,
+  # kept through repair like the other port buffers, since sign-off wants
+  # one at every port and repair had left inverters there.
   set input [dict get $free_inputs $bit]
   set net [$input getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block [$input getName]]
     $input connect $net
   }
+  set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$bit]
+  set box [$input getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  $net setDoNotTouch 1
+  set net [odb::dbNet_create $block scan_in_buffered_$bit]
+  [$buffer findITerm Y] connect $net
+  $buffer setDoNotTouch 1
   foreach inst $insts {
     [$inst findITerm SI] connect $net
     set net [output_net $block [$inst findITerm QN]]
@@ -196,9 +237,11 @@ foreach chain $chains bit $chain_bits {
   # stays 0, as the RTL's tie has it, instead of showing a register that may
   # hold no reset (the four-state check on the final netlists found every
   # scan_out unknown after reset). The gate takes scan_en from the last
-  # flip-flop's own SE net, and a buffer drives the port, since sign-off
-  # wants one at every port. Placement buffers its ports before the chains
-  # exist, while this one is still tied, and passes over it.
+  # flip-flop's own SE net, and a buffer beside the port drives it, since
+  # sign-off wants one at every port. It is kept through repair like the
+  # other port buffers, so repair buffers the wire from the gate to it.
+  # Placement buffers its ports before the chains exist, while this one is
+  # still tied, and passes over it.
   set last [lindex $insts end]
   set enable [[$last findITerm SE] getNet]
   if {$enable eq "NULL"} {
@@ -213,17 +256,20 @@ foreach chain $chains bit $chain_bits {
   set gated [odb::dbNet_create $block scan_out_gated_$bit]
   [$gate findITerm Y] connect $gated
   set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$bit]
-  $buffer setLocation $x $y
+  set box [$output getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $gated
   set port_net [odb::dbNet_create $block scan_out_port_$bit]
   [$buffer findITerm Y] connect $port_net
   $output connect $port_net
+  $buffer setDoNotTouch 1
+  $port_net setDoNotTouch 1
   lappend report [format "chain %2d  %-8s %4d flip-flops  %s .. %s" $bit $root [llength $insts] \
     [[lindex $insts 0] getName] [[lindex $insts end] getName]]
 }
 
-# Supplies of the new gates and buffers, which repair sizes like any port buffer
+# Supplies of the new gates and buffers
 global_connect
 
 puts "Scan: [llength $chains] chains over $total flip-flops"
