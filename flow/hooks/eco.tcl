@@ -45,24 +45,24 @@ proc worst_slack {delay scene} {
 }
 
 # One ECO line per scene and one for the electrical limits; returns the
-# number of failures against the margins
+# failures against the margins by kind
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 proc report_state {stage} {
-  set failures 0
+  set failures [dict create setup 0 hold 0 limits 0]
   foreach scene $::scenes {
     set setup [worst_slack max $scene]
     set hold [worst_slack min $scene]
-    if {$setup ne "none" && $setup < $::setup_margin} { incr failures }
-    if {$hold ne "none" && $hold < $::hold_margin} { incr failures }
+    if {$setup ne "none" && $setup < $::setup_margin} { dict incr failures setup }
+    if {$hold ne "none" && $hold < $::hold_margin} { dict incr failures hold }
     puts [format "ECO %-6s %-9s setup %9s hold %9s ps" $stage $scene $setup $hold]
   }
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   set fanout [sta::max_fanout_violation_count]
   puts [format "ECO %-6s limits    slew %d capacitance %d fanout %d" $stage $slew $capacitance $fanout]
-  incr failures [expr {$slew + $capacitance + $fanout}]
+  dict set failures limits [expr {$slew + $capacitance + $fanout}]
   report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -format end \
     > $::env(ECO_OUT)/$stage.paths.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_OUT)/$stage.limits.rpt
@@ -70,10 +70,11 @@ proc report_state {stage} {
 }
 
 set failures [report_state $::env(ECO_LABEL)]
+set total [tcl::mathop::+ {*}[dict values $failures]]
 set block [ord::get_db_block]
 
-if {!$::env(ECO_REPAIR) || $failures == 0} {
-  puts "ECO repair none ($failures failures)"
+if {!$::env(ECO_REPAIR) || $total == 0} {
+  puts "ECO repair none ($total failures)"
   if {$::env(ECO_REPAIR)} { write_db $::env(ECO_RESULT) }
   exit
 }
@@ -104,9 +105,10 @@ remove_fillers
 set_routing_layers -signal M2-$::env(ECO_MAX_LAYER) -clock M2-$::env(ECO_MAX_LAYER)
 global_route -start_incremental
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Each repair runs only for its own kind of failure
+if {[dict get $failures limits]} { repair_design }
+if {[dict get $failures setup]} { repair_timing -setup -setup_margin $setup_margin }
+if {[dict get $failures hold]} { repair_timing -hold -hold_margin $hold_margin }
 
 # Only new, resized and moved cells are legalized; the others stay put
 set changed {}

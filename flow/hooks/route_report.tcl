@@ -108,3 +108,15 @@ while {[gets $log line] >= 0} {
 }
 close $log
 figure grt_overflow $overflow
+
+# Tracks over capacity once the repairs on global routes were routed again,
+# from the last congestion report of the stage; none written means none over
+set overflow 0
+if {[file exists $::env(REPORT_GRT_CONGESTION)]} {
+  set report [open $::env(REPORT_GRT_CONGESTION)]
+  while {[gets $report line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> tracks]} { incr overflow $tracks }
+  }
+  close $report
+}
+figure grt_overflow_repaired $overflow
