@@ -427,8 +427,8 @@ Target                  Run
 ``make bist-rtl``       memory BIST on the RTL of every level
 ``make bist-final``     memory BIST on the final netlists of every level
 ``make scan-final``     scan shift through every chain of the final netlists
-``make scan-shift``     the same at a chosen stage (``SCAN_STAGE``, final by
-                        default)
+``make scan-shift``     the same at a chosen stage (``SCAN_STAGE``, the ECO
+                        stage by default)
 ``make reset-x-final``  four-state check that no control output is unknown after
                         reset, on the final netlists
 ======================  ==========================================================
@@ -441,25 +441,34 @@ Target                  Run
 ``mmc_sched``. The chip takes those of ``mmc_top``. Those of the partitions
 serve a flat check of the top or a change of a tile.
 
-===========================  ==============================================================
-File                         Content
-===========================  ==============================================================
-``LEVEL.gds``                layout, the top's with its tiles, every SRAM as an empty cell
-                             of its macro's name
-``LEVEL.lef``                abstract with pins, supply pins and obstructions
-``LEVEL_SS.lib``             timing view at SS (section 5.3)
-``LEVEL_TT.lib``             timing view at TT
-``LEVEL_FF.lib``             timing view at FF
-``LEVEL.v``                  final netlist, with the scan chains, clock trees and buffers
-``LEVEL_SS.spef``            extracted parasitics at SS
-``LEVEL_TT.spef``            extracted parasitics at TT
-``LEVEL_FF.spef``            extracted parasitics at FF
-``LEVEL.func.sdc``           functional mode (section 5)
-``LEVEL.bist.sdc``           at-speed BIST mode
-``LEVEL.shift.sdc``          scan shift mode
-``LEVEL.budgets.sdc``        partitions only: the port budgets that the top gives the
-                             partition (specification, section 8.4)
-===========================  ==============================================================
+===============================  ==========================================================
+File                             Content
+===============================  ==========================================================
+``LEVEL.gds``                    layout, the top's with its tiles, every SRAM as an empty
+                                 cell of its macro's name
+``LEVEL.lef``                    abstract with pins, supply pins and obstructions
+``LEVEL_SS.lib``                 timing view at SS (section 5.3)
+``LEVEL_TT.lib``                 timing view at TT
+``LEVEL_FF.lib``                 timing view at FF
+``LEVEL.v``                      final netlist, with the scan chains, clock trees and
+                                 buffers, without fillers, decaps and taps
+``LEVEL_SS.spef``                extracted parasitics under the SS name
+``LEVEL_TT.spef``                the same under the TT name
+``LEVEL_FF.spef``                the same under the FF name
+``LEVEL.func.sdc``               functional mode (section 5)
+``LEVEL.bist.sdc``               at-speed BIST mode
+``LEVEL.shift.sdc``              scan shift mode
+``LEVEL.MODE.budget.sdc``        partitions only: the clock and the port budgets that the
+                                 top gives the partition in each mode (specification,
+                                 section 8.4)
+===============================  ==========================================================
+
+The kit has one set of extraction rules, so the three SPEF files are the
+same. Every file is read back once by the tool that would use it, and
+``make handoff`` fails on any read that fails: the LEF by the router with
+the kit's technology LEF, the Liberty by the timer, the netlist linked at
+every corner, the SPEF annotated with no loaded net left without
+parasitics, and the SDCs read on the linked netlist without a warning.
 
 The SDCs in ``constraints/`` set their port delays against the register
 nearest the mean clock arrival, which a procedure of the sign-off command
@@ -481,7 +490,8 @@ estimates.
   macros' layouts, and DRC and LVS of the whole block must be repeated then.
 * SRAM power is the specification's assumption, and the IR-drop and power
   figures of section 4 follow from it. The partitions' power is that of
-  their benches' first runs, not of the sustained workload (section 4.4).
+  their benches' random traffic runs at full pace, since their benches have
+  no sustained workload of their own (section 4.4).
 * The bumps are ideal sources on an assumed lattice (section 4.2).
 
 9. Open items
