@@ -180,6 +180,8 @@ module mmc_sched_tb;
   logic [3:0]  id_done    [MAX_IDS];
   int          id_expect  [MAX_IDS][CHANNELS];
   bit          id_moved   [MAX_IDS][CHANNELS];
+  int          id_gap     [MAX_IDS];
+  longint      id_sent_at [MAX_IDS];
   int          ids_made;
   int          ids_sent;
   int          ids_finished;
@@ -199,6 +201,7 @@ module mmc_sched_tb;
   int          latency_worst;
   int          latency_id;
   int          probes_left;
+  int          gap_waited;
 
   // ================================================================ table port side
   bit          table_busy;
@@ -737,6 +740,36 @@ module mmc_sched_tb;
     end
   endfunction
 
+  // A stripe command keeps its die queue entry until it completes, and a
+  // queue has eight. The bench sees a command three edges after it drives
+  // it, so only older ones are counted.
+  function automatic void monitor_room();
+    int held [CHANNELS * DIES];
+    int id;
+    int slot;
+    for (int slot_index = 0; slot_index < CHANNELS * DIES; slot_index++) begin
+      held[slot_index] = 0;
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      id = tag_owner[t];
+      if (id >= 0 && id_sent_at[id] <= cycle - 3) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (!id_done[id][c]) begin
+            held[DIES * c + int'(id_field[id][c][14:12])]++;
+          end
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int d = 0; d < DIES; d++) begin
+        slot = DIES * c + d;
+        if (held[slot] > DIES && stripe_ready === 1'b1) begin
+          fail($sformatf("lane %0d die %0d: %0d stripe commands queued, but stripe_ready is 1", c, d, held[slot]));
+        end
+      end
+    end
+  endfunction
+
   // Queued commands of a newly dead die: erases and programs already sent
   // end as DONE_DEAD.
   function automatic void settle_dead(input int lane, input int die);
@@ -802,8 +835,14 @@ module mmc_sched_tb;
         tag = t;
       end
     end
+    if (send && send_queue.size() > 0 && tag >= 0 && gap_waited < id_gap[send_queue[0]]) begin
+      gap_waited++;
+      send = 1'b0;
+    end
     if (send && send_queue.size() > 0 && tag >= 0) begin
+      gap_waited = 0;
       id = send_queue.pop_front();
+      id_sent_at[id] = cycle;
       index = table_index_of(id_page[id]);
       if (!table_known[index]) begin
         fail($sformatf("bench error: stripe block %0d used before its table entry was written", index));
@@ -896,6 +935,7 @@ module mmc_sched_tb;
         monitor_done(c);
       end
       monitor_dies();
+      monitor_room();
       if (cycle - last_progress > STALL_LIMIT && (ids_finished < ids_sent || send_queue.size() > 0)) begin
         fail($sformatf("no progress for %0d cycles: %0d of %0d stripe commands done", STALL_LIMIT,
                        ids_finished, ids_sent));
@@ -1020,6 +1060,11 @@ module mmc_sched_tb;
   localparam int S_WAIT_SENT     = 17;
   localparam int S_TRANSFER      = 18;
   localparam int S_STRICT        = 19;
+  localparam int S_CONFIG        = 20;
+
+  // S_CONFIG also takes OP_READ to OP_RESET for the busy times
+  localparam int CFG_POLL        = 4;
+  localparam int CFG_LIMIT       = 5;
 
   typedef struct packed {
     int kind;
@@ -1050,8 +1095,8 @@ module mmc_sched_tb;
     end
   endfunction
 
-  function automatic void stripe(input int op, input int page);
-    step(S_STRIPE, op, page);
+  function automatic void stripe(input int op, input int page, input int gap = 0);
+    step(S_STRIPE, op, page, gap);
   endfunction
 
   function automatic void map_ways(input int group);
@@ -1072,6 +1117,22 @@ module mmc_sched_tb;
     step(S_LATENCY, int'(STRIPE_READ), {7'd1, 7'd5, 3'd2});
     step(S_LATENCY, int'(STRIPE_PROGRAM), {7'd1, 7'd9, 3'd6});
     step(S_LATENCY, int'(STRIPE_ERASE), {7'd0, 7'd0, 3'd7});
+
+    // Dies that answer 120 cycles after each erase, with the erase wait and
+    // the limit both 2 ticks. The limit ends on the third tick after the
+    // erase, at least 129 cycles later, so no die may be given up.
+    step(S_STRICT, 0, 24);
+    step(S_CONFIG, OP_ERASE, 2);
+    step(S_CONFIG, CFG_LIMIT, 2);
+    step(S_BUSY, -1, OP_ERASE, 120, 120);
+    for (int round = 0; round < 6; round++) begin
+      for (int die = 0; die < DIES; die++) begin
+        stripe(int'(STRIPE_ERASE), {7'd1, 7'd0, die[2:0]});
+      end
+    end
+    step(S_WAIT_IDLE);
+    step(S_CONFIG, OP_ERASE, 10);
+    step(S_CONFIG, CFG_LIMIT, 40);
 
     step(S_STRICT, 1, 24);
     for (int die = 0; die < DIES; die++) begin
@@ -1183,6 +1244,49 @@ module mmc_sched_tb;
       stripe(int'(STRIPE_READ), {7'd0, 7'(page), 3'(page % 2)});
     end
     step(S_WAIT_IDLE);
+    step(S_SKID, 0);
+
+    // Bursts of 24 commands with no busy wait and quick dies, so that status
+    // polls come back while lookups still stream, at sixteen offsets from
+    // the previous burst. A program opens every die's queue.
+    map_ways(4);
+    map_ways(5);
+    map_ways(6);
+    step(S_CONFIG, OP_PROGRAM, 0);
+    step(S_CONFIG, OP_ERASE, 0);
+    step(S_BUSY, -1, OP_PROGRAM, 2, 8);
+    step(S_BUSY, -1, OP_ERASE, 2, 8);
+    step(S_TRANSFER, 1);
+    for (int offset = 0; offset < 16; offset++) begin
+      step(S_CLOCK, 4 * offset);
+      for (int i = 0; i < 24; i++) begin
+        stripe((i < DIES) ? int'(STRIPE_PROGRAM) : int'(STRIPE_ERASE), {7'(4 + i / DIES), 7'(offset), 3'(i)});
+      end
+      step(S_WAIT_IDLE);
+    end
+
+    // Nine commands for die 3 of one lane, with a pause of one or two cycles
+    // before each of the last eight in turn, so that every room level meets
+    // that queue at its limit. The other lanes spread the same commands over
+    // their dies.
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      for (int i = 0; i <= DIES; i++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          step(S_TABLE, 1, table_index_of({7'(8 + 2 * lane + i / DIES), 7'd0, 3'(i)}), c,
+               (c == lane) ? field(1'b1, 3, 600 + 16 * lane + i) : field(1'b1, i, 700 + 16 * lane + i));
+        end
+      end
+      for (int place = 1; place <= DIES; place++) begin
+        for (int gap = 1; gap <= 2; gap++) begin
+          for (int i = 0; i <= DIES; i++) begin
+            stripe(int'(STRIPE_ERASE), {7'(8 + 2 * lane + i / DIES), 7'd0, 3'(i)}, (i == place) ? gap : 0);
+          end
+          step(S_WAIT_IDLE);
+        end
+      end
+    end
+    step(S_CONFIG, OP_PROGRAM, 8);
+    step(S_CONFIG, OP_ERASE, 10);
   endfunction
 
   // ---------------------------------------------------------------- data order with unequal busy times
@@ -1379,6 +1483,7 @@ module mmc_sched_tb;
           end
           id_op[id]   = current.a;
           id_page[id] = current.b;
+          id_gap[id]  = current.c;
           send_queue.push_back(id);
         end
 
@@ -1448,6 +1553,7 @@ module mmc_sched_tb;
           id = ids_made++;
           id_op[id]   = current.a;
           id_page[id] = current.b;
+          id_gap[id]  = 0;
           latency_id  = id;
           send_queue.push_back(id);
           clock(40);
@@ -1469,6 +1575,19 @@ module mmc_sched_tb;
         end
 
         S_BIST: run_bist(current.a[MACROS_SCHED-1:0]);
+
+        // a register write, made only while no operation runs
+        S_CONFIG: begin
+          @(negedge clk);
+          case (current.a)
+            OP_READ:    cfg_t_read  = 16'(current.b);
+            OP_PROGRAM: cfg_t_prog  = 16'(current.b);
+            OP_ERASE:   cfg_t_erase = 16'(current.b);
+            OP_RESET:   cfg_t_reset = 16'(current.b);
+            CFG_POLL:   cfg_t_poll  = 8'(current.b);
+            default:    cfg_t_limit = 16'(current.b);
+          endcase
+        end
 
         S_EXPECT_SKID: begin
           if (ready_falls == 0 || low_beats_peak < SKID_BEATS) begin
@@ -1556,6 +1675,7 @@ module mmc_sched_tb;
     latency_id       = -1;
     latency_worst    = -1;
     probes_left      = 0;
+    gap_waited       = 0;
     table_busy       = 1'b0;
     table_is_write   = 1'b0;
     table_index      = 0;
