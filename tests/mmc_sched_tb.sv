@@ -742,31 +742,32 @@ module mmc_sched_tb;
 
   // A stripe command keeps its die queue entry until it completes, and a
   // queue has eight. The bench sees a command three edges after it drives
-  // it, so only older ones are counted.
+  // it, so only older ones are counted. The loop runs over tags and lanes in
+  // one index, so that the simulator does not unroll it.
   function automatic void monitor_room();
     int held [CHANNELS * DIES];
     int id;
+    int lane;
     int slot;
-    for (int slot_index = 0; slot_index < CHANNELS * DIES; slot_index++) begin
-      held[slot_index] = 0;
+    int fullest;
+    for (int n = 0; n < CHANNELS * DIES; n++) begin
+      held[n] = 0;
     end
-    for (int t = 0; t < TAGS; t++) begin
-      id = tag_owner[t];
-      if (id >= 0 && id_sent_at[id] <= cycle - 3) begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          if (!id_done[id][c]) begin
-            held[DIES * c + int'(id_field[id][c][14:12])]++;
-          end
+    fullest = 0;
+    for (int n = 0; n < TAGS * CHANNELS; n++) begin
+      id   = tag_owner[n / CHANNELS];
+      lane = n % CHANNELS;
+      if (id >= 0 && id_sent_at[id] <= cycle - 3 && !id_done[id][lane]) begin
+        slot = DIES * lane + int'(id_field[id][lane][14:12]);
+        held[slot]++;
+        if (held[slot] > held[fullest]) begin
+          fullest = slot;
         end
       end
     end
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int d = 0; d < DIES; d++) begin
-        slot = DIES * c + d;
-        if (held[slot] > DIES && stripe_ready === 1'b1) begin
-          fail($sformatf("lane %0d die %0d: %0d stripe commands queued, but stripe_ready is 1", c, d, held[slot]));
-        end
-      end
+    if (held[fullest] > DIES && stripe_ready === 1'b1) begin
+      fail($sformatf("lane %0d die %0d: %0d stripe commands queued, but stripe_ready is 1", fullest / DIES,
+                     fullest % DIES, held[fullest]));
     end
   endfunction
 
@@ -1125,10 +1126,8 @@ module mmc_sched_tb;
     step(S_CONFIG, OP_ERASE, 2);
     step(S_CONFIG, CFG_LIMIT, 2);
     step(S_BUSY, -1, OP_ERASE, 120, 120);
-    for (int round = 0; round < 6; round++) begin
-      for (int die = 0; die < DIES; die++) begin
-        stripe(int'(STRIPE_ERASE), {7'd1, 7'd0, die[2:0]});
-      end
+    for (int n = 0; n < 10 * DIES; n++) begin
+      stripe(int'(STRIPE_ERASE), {7'd1, 7'd0, 3'(n)});
     end
     step(S_WAIT_IDLE);
     step(S_CONFIG, OP_ERASE, 10);
@@ -1228,6 +1227,13 @@ module mmc_sched_tb;
 
   // ---------------------------------------------------------------- full die queues
   function automatic void build_queue_full();
+    int group;
+    int offset;
+    int i;
+    int c;
+    int lane;
+    int place;
+    int gap;
     map_ways(0);
     step(S_BUSY, -1, OP_PROGRAM, 1500, 2500);
     step(S_BUSY, -1, OP_READ, 800, 1200);
@@ -1248,41 +1254,51 @@ module mmc_sched_tb;
 
     // Bursts of 24 commands with no busy wait and quick dies, so that status
     // polls come back while lookups still stream, at sixteen offsets from
-    // the previous burst. A program opens every die's queue.
-    map_ways(4);
-    map_ways(5);
-    map_ways(6);
+    // the previous burst. A program opens every die's queue. Each loop
+    // below runs over all its steps in one index, so that the simulator
+    // does not unroll it.
+    for (int n = 0; n < 3 * DIES * CHANNELS; n++) begin
+      group = 4 + n / (DIES * CHANNELS);
+      i     = (n / CHANNELS) % DIES;
+      c     = n % CHANNELS;
+      step(S_TABLE, 1, table_index_of({7'(group), 7'd0, 3'(i)}), c, field(1'b1, i, 16 * group + i + 1 + 257 * c));
+    end
     step(S_CONFIG, OP_PROGRAM, 0);
     step(S_CONFIG, OP_ERASE, 0);
     step(S_BUSY, -1, OP_PROGRAM, 2, 8);
     step(S_BUSY, -1, OP_ERASE, 2, 8);
     step(S_TRANSFER, 1);
-    for (int offset = 0; offset < 16; offset++) begin
-      step(S_CLOCK, 4 * offset);
-      for (int i = 0; i < 24; i++) begin
-        stripe((i < DIES) ? int'(STRIPE_PROGRAM) : int'(STRIPE_ERASE), {7'(4 + i / DIES), 7'(offset), 3'(i)});
+    for (int n = 0; n < 16 * 24; n++) begin
+      offset = n / 24;
+      i      = n % 24;
+      if (i == 0) begin
+        step(S_CLOCK, 4 * offset);
       end
-      step(S_WAIT_IDLE);
+      stripe((i < DIES) ? int'(STRIPE_PROGRAM) : int'(STRIPE_ERASE), {7'(4 + i / DIES), 7'(offset), 3'(i)});
+      if (i == 23) begin
+        step(S_WAIT_IDLE);
+      end
     end
 
     // Nine commands for die 3 of one lane, with a pause of one or two cycles
     // before each of the last eight in turn, so that every room level meets
     // that queue at its limit. The other lanes spread the same commands over
     // their dies.
-    for (int lane = 0; lane < CHANNELS; lane++) begin
-      for (int i = 0; i <= DIES; i++) begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          step(S_TABLE, 1, table_index_of({7'(8 + 2 * lane + i / DIES), 7'd0, 3'(i)}), c,
-               (c == lane) ? field(1'b1, 3, 600 + 16 * lane + i) : field(1'b1, i, 700 + 16 * lane + i));
-        end
-      end
-      for (int place = 1; place <= DIES; place++) begin
-        for (int gap = 1; gap <= 2; gap++) begin
-          for (int i = 0; i <= DIES; i++) begin
-            stripe(int'(STRIPE_ERASE), {7'(8 + 2 * lane + i / DIES), 7'd0, 3'(i)}, (i == place) ? gap : 0);
-          end
-          step(S_WAIT_IDLE);
-        end
+    for (int n = 0; n < CHANNELS * (DIES + 1) * CHANNELS; n++) begin
+      lane = n / ((DIES + 1) * CHANNELS);
+      i    = (n / CHANNELS) % (DIES + 1);
+      c    = n % CHANNELS;
+      step(S_TABLE, 1, table_index_of({7'(8 + 2 * lane + i / DIES), 7'd0, 3'(i)}), c,
+           (c == lane) ? field(1'b1, 3, 600 + 16 * lane + i) : field(1'b1, i, 700 + 16 * lane + i));
+    end
+    for (int n = 0; n < CHANNELS * DIES * 2 * (DIES + 1); n++) begin
+      lane  = n / (DIES * 2 * (DIES + 1));
+      place = 1 + (n / (2 * (DIES + 1))) % DIES;
+      gap   = 1 + (n / (DIES + 1)) % 2;
+      i     = n % (DIES + 1);
+      stripe(int'(STRIPE_ERASE), {7'(8 + 2 * lane + i / DIES), 7'd0, 3'(i)}, (i == place) ? gap : 0);
+      if (i == DIES) begin
+        step(S_WAIT_IDLE);
       end
     end
     step(S_CONFIG, OP_PROGRAM, 8);
