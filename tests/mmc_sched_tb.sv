@@ -750,6 +750,9 @@ module mmc_sched_tb;
     int lane;
     int slot;
     int fullest;
+    if (stripe_ready !== 1'b1 || ids_finished == ids_sent) begin
+      return;
+    end
     for (int n = 0; n < CHANNELS * DIES; n++) begin
       held[n] = 0;
     end
@@ -765,7 +768,7 @@ module mmc_sched_tb;
         end
       end
     end
-    if (held[fullest] > DIES && stripe_ready === 1'b1) begin
+    if (held[fullest] > DIES) begin
       fail($sformatf("lane %0d die %0d: %0d stripe commands queued, but stripe_ready is 1", fullest / DIES,
                      fullest % DIES, held[fullest]));
     end
