@@ -171,7 +171,7 @@ Masked dies are marked dead at once. When every die is ready or dead,
 
 Each lane keeps eight per-die queues of eight entries in its 64x28 macro, at
 address ``{die, slot}``. A stripe command holds its entry from the lookup until
-its completion, in flight on the die included, so at most eight commands for
+it completes, also while it runs on the die, so at most eight commands for
 one die of a lane have left the hold queue and not completed. Each die is idle, busy, or holding data. A die is
 busy from the completion of its array command's last beat until a status poll
 returns bit 6 = 1. A read then leaves the die holding data until its data has
