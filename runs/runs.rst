@@ -64,4 +64,6 @@ ir_partition       the partitions' own IR drop, its diagnosis and fix
 route_second       second pass of every level to GDS, the top's congestion,
                    flat timing and the own scripts on the final layouts
 signoff_second     whole sign-off runs of every level on the second pass
+mutants_second     every mutant survivor, the scheduler runs that catch three,
+                   the arguments for the rest, and the CI time
 =================  ==============================================================

@@ -85,9 +85,9 @@ same geometry passes. The item stands in `signoff/pending` as a `tool:` row,
 and `make check-sram-vias` stands in: it checks that every M4 via landing
 over an SRAM lies inside one of that SRAM's supply stripes.
 
-Open: the top's drc item above (a `tool:` row); four scheduler mutants that no
-bench run shows (12, 15, 27 and 100 in runs/signoff_second.rst) and need
-better bench runs; the top's global route keeps an overflow of about 100
+Open: the top's drc item above (a `tool:` row); 16 mutant survivors over the
+three levels, which by the arguments of runs/mutants_second.rst show at no
+port but are not proved; the top's global route keeps an overflow of about 100
 tracks against the router's adjusted capacity, with no gcell edge short of
 real tracks; the layout holds 4% more cells than the 122,000 planned (127,021).
 
