@@ -81,4 +81,6 @@ bist_scan          memory BIST on the RTL and every level's final netlist, scan
 model_second       the two protocol models run against the frozen specification
 top_cells          the top's own cells by purpose, stage and path, their causes,
                    and trials of the fixes to global route
+mutants_second     every mutant survivor, the scheduler runs that catch three,
+                   the arguments for the rest, and the CI time
 =================  ==============================================================

@@ -180,6 +180,8 @@ module mmc_sched_tb;
   logic [3:0]  id_done    [MAX_IDS];
   int          id_expect  [MAX_IDS][CHANNELS];
   bit          id_moved   [MAX_IDS][CHANNELS];
+  int          id_gap     [MAX_IDS];
+  longint      id_sent_at [MAX_IDS];
   int          ids_made;
   int          ids_sent;
   int          ids_finished;
@@ -199,6 +201,7 @@ module mmc_sched_tb;
   int          latency_worst;
   int          latency_id;
   int          probes_left;
+  int          gap_waited;
 
   // ================================================================ table port side
   bit          table_busy;
@@ -737,6 +740,40 @@ module mmc_sched_tb;
     end
   endfunction
 
+  // A stripe command keeps its die queue entry until it completes, and a
+  // queue has eight. The bench sees a command three edges after it drives
+  // it, so only older ones are counted. The loop runs over tags and lanes in
+  // one index, so that the simulator does not unroll it.
+  function automatic void monitor_room();
+    int held [CHANNELS * DIES];
+    int id;
+    int lane;
+    int slot;
+    int fullest;
+    if (stripe_ready !== 1'b1 || ids_finished == ids_sent) begin
+      return;
+    end
+    for (int n = 0; n < CHANNELS * DIES; n++) begin
+      held[n] = 0;
+    end
+    fullest = 0;
+    for (int n = 0; n < TAGS * CHANNELS; n++) begin
+      id   = tag_owner[n / CHANNELS];
+      lane = n % CHANNELS;
+      if (id >= 0 && id_sent_at[id] <= cycle - 3 && !id_done[id][lane]) begin
+        slot = DIES * lane + int'(id_field[id][lane][14:12]);
+        held[slot]++;
+        if (held[slot] > held[fullest]) begin
+          fullest = slot;
+        end
+      end
+    end
+    if (held[fullest] > DIES) begin
+      fail($sformatf("lane %0d die %0d: %0d stripe commands queued, but stripe_ready is 1", fullest / DIES,
+                     fullest % DIES, held[fullest]));
+    end
+  endfunction
+
   // Queued commands of a newly dead die: erases and programs already sent
   // end as DONE_DEAD.
   function automatic void settle_dead(input int lane, input int die);
@@ -802,8 +839,14 @@ module mmc_sched_tb;
         tag = t;
       end
     end
+    if (send && send_queue.size() > 0 && tag >= 0 && gap_waited < id_gap[send_queue[0]]) begin
+      gap_waited++;
+      send = 1'b0;
+    end
     if (send && send_queue.size() > 0 && tag >= 0) begin
+      gap_waited = 0;
       id = send_queue.pop_front();
+      id_sent_at[id] = cycle;
       index = table_index_of(id_page[id]);
       if (!table_known[index]) begin
         fail($sformatf("bench error: stripe block %0d used before its table entry was written", index));
@@ -896,6 +939,7 @@ module mmc_sched_tb;
         monitor_done(c);
       end
       monitor_dies();
+      monitor_room();
       if (cycle - last_progress > STALL_LIMIT && (ids_finished < ids_sent || send_queue.size() > 0)) begin
         fail($sformatf("no progress for %0d cycles: %0d of %0d stripe commands done", STALL_LIMIT,
                        ids_finished, ids_sent));
@@ -1020,6 +1064,11 @@ module mmc_sched_tb;
   localparam int S_WAIT_SENT     = 17;
   localparam int S_TRANSFER      = 18;
   localparam int S_STRICT        = 19;
+  localparam int S_CONFIG        = 20;
+
+  // S_CONFIG also takes OP_READ to OP_RESET for the busy times
+  localparam int CFG_POLL        = 4;
+  localparam int CFG_LIMIT       = 5;
 
   typedef struct packed {
     int kind;
@@ -1050,8 +1099,8 @@ module mmc_sched_tb;
     end
   endfunction
 
-  function automatic void stripe(input int op, input int page);
-    step(S_STRIPE, op, page);
+  function automatic void stripe(input int op, input int page, input int gap = 0);
+    step(S_STRIPE, op, page, gap);
   endfunction
 
   function automatic void map_ways(input int group);
@@ -1072,6 +1121,20 @@ module mmc_sched_tb;
     step(S_LATENCY, int'(STRIPE_READ), {7'd1, 7'd5, 3'd2});
     step(S_LATENCY, int'(STRIPE_PROGRAM), {7'd1, 7'd9, 3'd6});
     step(S_LATENCY, int'(STRIPE_ERASE), {7'd0, 7'd0, 3'd7});
+
+    // Dies that answer 120 cycles after each erase, with the erase wait and
+    // the limit both 2 ticks. The limit ends on the third tick after the
+    // erase, at least 129 cycles later, so no die may be given up.
+    step(S_STRICT, 0, 24);
+    step(S_CONFIG, OP_ERASE, 2);
+    step(S_CONFIG, CFG_LIMIT, 2);
+    step(S_BUSY, -1, OP_ERASE, 120, 120);
+    for (int n = 0; n < 10 * DIES; n++) begin
+      stripe(int'(STRIPE_ERASE), {7'd1, 7'd0, 3'(n)});
+    end
+    step(S_WAIT_IDLE);
+    step(S_CONFIG, OP_ERASE, 10);
+    step(S_CONFIG, CFG_LIMIT, 40);
 
     step(S_STRICT, 1, 24);
     for (int die = 0; die < DIES; die++) begin
@@ -1167,6 +1230,13 @@ module mmc_sched_tb;
 
   // ---------------------------------------------------------------- full die queues
   function automatic void build_queue_full();
+    int group;
+    int offset;
+    int i;
+    int c;
+    int lane;
+    int place;
+    int gap;
     map_ways(0);
     step(S_BUSY, -1, OP_PROGRAM, 1500, 2500);
     step(S_BUSY, -1, OP_READ, 800, 1200);
@@ -1183,6 +1253,59 @@ module mmc_sched_tb;
       stripe(int'(STRIPE_READ), {7'd0, 7'(page), 3'(page % 2)});
     end
     step(S_WAIT_IDLE);
+    step(S_SKID, 0);
+
+    // Bursts of 24 commands with no busy wait and quick dies, so that status
+    // polls come back while lookups still stream, at sixteen offsets from
+    // the previous burst. A program opens every die's queue. Each loop
+    // below runs over all its steps in one index, so that the simulator
+    // does not unroll it.
+    for (int n = 0; n < 3 * DIES * CHANNELS; n++) begin
+      group = 4 + n / (DIES * CHANNELS);
+      i     = (n / CHANNELS) % DIES;
+      c     = n % CHANNELS;
+      step(S_TABLE, 1, table_index_of({7'(group), 7'd0, 3'(i)}), c, field(1'b1, i, 16 * group + i + 1 + 257 * c));
+    end
+    step(S_CONFIG, OP_PROGRAM, 0);
+    step(S_CONFIG, OP_ERASE, 0);
+    step(S_BUSY, -1, OP_PROGRAM, 2, 8);
+    step(S_BUSY, -1, OP_ERASE, 2, 8);
+    step(S_TRANSFER, 1);
+    for (int n = 0; n < 16 * 24; n++) begin
+      offset = n / 24;
+      i      = n % 24;
+      if (i == 0) begin
+        step(S_CLOCK, 4 * offset);
+      end
+      stripe((i < DIES) ? int'(STRIPE_PROGRAM) : int'(STRIPE_ERASE), {7'(4 + i / DIES), 7'(offset), 3'(i)});
+      if (i == 23) begin
+        step(S_WAIT_IDLE);
+      end
+    end
+
+    // Nine commands for die 3 of one lane, with a pause of one or two cycles
+    // before each of the last eight in turn, so that every room level meets
+    // that queue at its limit. The other lanes spread the same commands over
+    // their dies.
+    for (int n = 0; n < CHANNELS * (DIES + 1) * CHANNELS; n++) begin
+      lane = n / ((DIES + 1) * CHANNELS);
+      i    = (n / CHANNELS) % (DIES + 1);
+      c    = n % CHANNELS;
+      step(S_TABLE, 1, table_index_of({7'(8 + 2 * lane + i / DIES), 7'd0, 3'(i)}), c,
+           (c == lane) ? field(1'b1, 3, 600 + 16 * lane + i) : field(1'b1, i, 700 + 16 * lane + i));
+    end
+    for (int n = 0; n < CHANNELS * DIES * 2 * (DIES + 1); n++) begin
+      lane  = n / (DIES * 2 * (DIES + 1));
+      place = 1 + (n / (2 * (DIES + 1))) % DIES;
+      gap   = 1 + (n / (DIES + 1)) % 2;
+      i     = n % (DIES + 1);
+      stripe(int'(STRIPE_ERASE), {7'(8 + 2 * lane + i / DIES), 7'd0, 3'(i)}, (i == place) ? gap : 0);
+      if (i == DIES) begin
+        step(S_WAIT_IDLE);
+      end
+    end
+    step(S_CONFIG, OP_PROGRAM, 8);
+    step(S_CONFIG, OP_ERASE, 10);
   endfunction
 
   // ---------------------------------------------------------------- data order with unequal busy times
@@ -1379,6 +1502,7 @@ module mmc_sched_tb;
           end
           id_op[id]   = current.a;
           id_page[id] = current.b;
+          id_gap[id]  = current.c;
           send_queue.push_back(id);
         end
 
@@ -1448,6 +1572,7 @@ module mmc_sched_tb;
           id = ids_made++;
           id_op[id]   = current.a;
           id_page[id] = current.b;
+          id_gap[id]  = 0;
           latency_id  = id;
           send_queue.push_back(id);
           clock(40);
@@ -1469,6 +1594,19 @@ module mmc_sched_tb;
         end
 
         S_BIST: run_bist(current.a[MACROS_SCHED-1:0]);
+
+        // a register write, made only while no operation runs
+        S_CONFIG: begin
+          @(negedge clk);
+          case (current.a)
+            OP_READ:    cfg_t_read  = 16'(current.b);
+            OP_PROGRAM: cfg_t_prog  = 16'(current.b);
+            OP_ERASE:   cfg_t_erase = 16'(current.b);
+            OP_RESET:   cfg_t_reset = 16'(current.b);
+            CFG_POLL:   cfg_t_poll  = 8'(current.b);
+            default:    cfg_t_limit = 16'(current.b);
+          endcase
+        end
 
         S_EXPECT_SKID: begin
           if (ready_falls == 0 || low_beats_peak < SKID_BEATS) begin
@@ -1556,6 +1694,7 @@ module mmc_sched_tb;
     latency_id       = -1;
     latency_worst    = -1;
     probes_left      = 0;
+    gap_waited       = 0;
     table_busy       = 1'b0;
     table_is_write   = 1'b0;
     table_index      = 0;
