@@ -361,21 +361,28 @@ def partition_chains(netlist):
 
 
 def reaches_net(netlist, source, target):
-    """True when target is source or follows it through buffers alone."""
+    """True when target is source or follows it through buffers and pairs
+    of inverters alone, which repair puts on long wires."""
     net = netlist.find(source)
-    frontier = [net]
-    seen = {net}
+    frontier = [(net, 0)]
+    seen = {(net, 0)}
     while frontier:
-        net = frontier.pop()
-        if net == target:
+        net, inverted = frontier.pop()
+        if net == target and not inverted:
             return True
         for name, pin, _ in netlist.loads.get(net, []):
             cell, pins = netlist.instances[name]
-            if BUFFER_CELL.match(cell) and pin == "A":
-                output = netlist.find(pins["Y"][0])
-                if output not in seen:
-                    seen.add(output)
-                    frontier.append(output)
+            if pin != "A":
+                continue
+            if BUFFER_CELL.match(cell):
+                step = (netlist.find(pins["Y"][0]), inverted)
+            elif INVERTER_CELL.match(cell):
+                step = (netlist.find(pins["Y"][0]), 1 - inverted)
+            else:
+                continue
+            if step not in seen:
+                seen.add(step)
+                frontier.append(step)
     return False
 
 
