@@ -254,7 +254,7 @@ def trace_chains(components, pins, nets):
 
     def is_repeater(inst):
         master = components.get(inst, {}).get("master") or ""
-        return re.match(r"(BUF|HB|INV)", master) is not None
+        return re.match(r"(BUF|HB|INV|CKINV)", master) is not None
 
     # The AND with scan_en that stitching puts in front of each scan output
     def is_out_gate(inst):
