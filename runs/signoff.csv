@@ -6,7 +6,7 @@ mmc_chan,excepted_endpoints,0
 mmc_chan,exceptions,6
 mmc_chan,hold_slack_ns,0.008125
 mmc_chan,period_ns,1.111
-mmc_chan,power_mw,33.5194
+mmc_chan,power_mw,31.9987
 mmc_chan,setup_slack_ns,0.027759
 mmc_chan,synth_cells,17241
 mmc_chan,timed_endpoints,27129
@@ -27,7 +27,7 @@ mmc_sched,wire_length_um,142649
 mmc_top,bench_bist_cycles,5135
 mmc_top,bench_playback_mbps,1391
 mmc_top,bench_record_mbps,1423
-mmc_top,cell_area_um2,3781.15
+mmc_top,cell_area_um2,2822.66
 mmc_top,core_area_um2,71782.6
 mmc_top,die_area_um2,76099.7
 mmc_top,excepted_endpoints,516
@@ -35,8 +35,8 @@ mmc_top,exceptions,27
 mmc_top,hold_slack_ns,0.007976
 mmc_top,max_delays_ns,11.111
 mmc_top,period_ns,1.111
-mmc_top,power_mw,177.685
+mmc_top,power_mw,171.37
 mmc_top,setup_slack_ns,0.014064
 mmc_top,synth_cells,11596
 mmc_top,timed_endpoints,30268
-mmc_top,wire_length_um,380284
+mmc_top,wire_length_um,353704
