@@ -23,50 +23,50 @@ Id    Failing case                              Severity  Fix                   
 ====  ========================================  ========  ========================================  ==============================================  ======================
 R1    Playback of stripe pages 0 to 7 with die  high      Each channel moves page data in strict    Top bench run ``test=r1_r2_playback`` (die 0    CI bench; sign-off
       0 taking 5T and dies 1 to 7 taking 2T:              stripe order and fills its halves in      at 5T and the rest at 2T, then read times       gatesim
-      pages 1 and 2 fill both halves while the            that order. Array reads still start on    drawn from 1T to 6T, an erase ahead of          (signoff_second); make
+      pages 1 and 2 fill both halves while the            that order. Array reads still start on    drawn from 1T to 6T, an erase ahead of          (signoff_third); make
       collector waits for page 0, and no half             any idle die.                             playback, an idle watchdog). Protocol model     model
       can drain.                                                                                    ``mmc_pipeline`` (half ownership, deadlock).
 R2    With ``m_axis_tready`` low for 4T a       high      Each die is idle, busy or holding data.   Top bench run ``test=r1_r2_playback``           CI bench; sign-off
       finished die takes the read for page 10             A die holding data takes no command       (``m_axis_tready`` low for 3T from the middle   gatesim
-      and overwrites page 2 in its page                   until its data have moved. One operation  of the first stripe page, against 10T in the    (signoff_second)
+      and overwrites page 2 in its page                   until its data have moved. One operation  of the first stripe page, against 10T in the    (signoff_third)
       register.                                           per die.                                  finding, with data compare). The flash model
                                                                                                     fails any command to a die holding unread
                                                                                                     data.
 R3    A session of 17 sectors and 40 words      high      At ``tlast`` the open stripe page is      Top bench run ``test=r3_session_ends`` (1       CI bench; sign-off
       never programs its last stripe page, and            padded with zero sectors and programmed.  word, 16 and 20 sectors, 20 sectors and 3       gatesim
-      a session reaching page 2^17 - 1 wraps              The length is kept for playback. The      words, a start at page 131,070 with three       (signoff_second)
+      a session reaching page 2^17 - 1 wraps              The length is kept for playback. The      words, a start at page 131,070 with three       (signoff_third)
       onto page 0.                                        session stops at the last page with a     pages offered).
                                                           space-full bit.
 R4    A core reset during a program leaves the  high      After a core reset each channel resets    Top bench run ``test=r4_core_reset``. The       CI bench; sign-off
       die busy. The next program to it is                 its dies and polls them before the        flash model fails any command but 70h and FFh   gatesim
-      ignored and its status is taken for the             scheduler takes a command. Pages in       to a busy die.                                  (signoff_second)
+      ignored and its status is taken for the             scheduler takes a command. Pages in       to a busy die.                                  (signoff_third)
       new page.                                           flight are reported lost.
 R5    Configuration kept in two copies is       high      One copy of every register, in the core   Top bench run ``test=r5_resets`` (every         CI bench and
       split by a reset of one domain alone.               domain, behind handshake synchronizers.   register written, each reset alone in           four-state check;
-                                                                                                    mid-traffic, first access after release). The   route_second;
-                                                                                                    four-state reset check in the simulator on the  signoff_second
+                                                                                                    mid-traffic, first access after release). The   signoff_third;
+                                                                                                    four-state reset check in the simulator on the  signoff_third
                                                                                                     RTL, synthesized and final netlists of every
                                                                                                     level.
 R6    A reset falling just after an edge lets   medium    The reset synchronizer output gates the   Top bench run ``test=r5_resets`` (resets at     CI bench; sign-off
       two beats through after assertion.                  handshakes. Superseded by S4: the port    several offsets within a cycle, outputs         gatesim
-                                                          gates take the reset on the same edge as  changing only at clock edges), also on the      (signoff_second)
+                                                          gates take the reset on the same edge as  changing only at clock edges), also on the      (signoff_third)
                                                           the logic.                                synthesized and final netlists.
 R7    A failed program can be neither retried   medium    The failure is reported with its page     Top bench run ``test=r7_status_fail`` (program  CI bench; sign-off
       nor remapped without losing more pages.             and channel in a failure queue with       fail on die 3 at page 50, erase fail and        gatesim
-                                                          ``irq``. Playback flags the page's        remap).                                         (signoff_second)
+                                                          ``irq``. Playback flags the page's        remap).                                         (signoff_third)
                                                           sectors. Erase failures are reported
                                                           before programs reach the block.
-R8    Unequal partition trees and 5% OCV give   high      One arrival target T = 480 ps.            The flat-timing script on the final layouts:    route_second
+R8    Unequal partition trees and 5% OCV give   high      One arrival target T = 480 ps.            The flat-timing script on the final layouts:    signoff_third
       110 to 120 ps of skew between levels.               Partitions build to a mean latency of     latency at every flop and macro pin, 495.3 ps
                                                           230 ps, and the top delivers each         at most, and skew over every launch and
                                                           partition pin at T less that latency.     capture pair, 77.5 ps at most.
 R9    The top's drop share of 1.9% cannot be    high      Shares of 2.2% at the top and 0.3% in     Static IR estimate on the floorplanned top      ir_estimate;
       met over the scheduler tile (2.7 W/mm2).            each partition, bumps as source points    with the partitions as macros, 1.24% VDD and    ir_partition;
-                                                          on the straps, straps sized for the       0.96% VSS (trial netlist). The sign-off IR      signoff_second
+                                                          on the straps, straps sized for the       0.96% VSS (trial netlist). The sign-off IR      signoff_third
                                                           scheduler.                                check at each level: channel 0.13% VDD and
                                                                                                     0.17% VSS, scheduler 0.19% and 0.19%, top
                                                                                                     1.30% VDD and 1.31% VSS.
-R10   The queue write address passed a pointer  medium    A queue address and entry register at     Scheduler bench figure                          CI bench; route_second
+R10   The queue write address passed a pointer  medium    A queue address and entry register at     Scheduler bench figure                          CI bench; signoff_third
       mux and the read address came from the              edge 4, and the bypass into the output    ``stripe_latency_cycles``, 6. A report of
       dispatcher, so neither came from a                  register at edge 5.                       every path ending at a macro's address, data
       register.                                                                                     or enable pin on the final layouts: each from
@@ -95,27 +95,27 @@ Id    Failing case                              Severity  Fix                   
 ====  ========================================  ========  ========================================  ==============================================  ======================
 S1    One die that never becomes ready after a  high      Every busy wait has the limit             Top bench run ``test=remap`` (stuck die,        CI bench; sign-off
       core reset stops start-up, and with it              ``T_LIMIT``. A die past it is marked      masked die). Scheduler bench runs               gatesim
-      all 32 dies. A die stuck busy in a                  dead and its commands fail in order.      ``test=startup`` and ``test=random``.           (signoff_second)
+      all 32 dies. A die stuck busy in a                  dead and its commands fail in order.      ``test=startup`` and ``test=random``.           (signoff_third)
       session stops its lane.                             ``DIE_MASK`` leaves dies out of
                                                           start-up.
 S2    The bypass sends page 9 on idle die 1     high      A data move bypasses or leaves a queue    Scheduler bench run ``test=order`` (page 8 on   CI bench; sign-off
       ahead of page 8 on busy die 0, so the               only as the oldest data move of its       busy die 0, page 9 on idle die 1). Protocol     gatesim
-      channel programs page 8's data at page              lane.                                     model ``mmc_pipeline``.                         (signoff_second); make
+      channel programs page 8's data at page              lane.                                     model ``mmc_pipeline``.                         (signoff_third); make
       9's address.                                                                                                                                  model
 S3    A read byte left in the PHY by a core     high      ``phyN_flush`` is 1 during a core reset,  Top bench run ``test=r4_core_reset`` with a     CI bench; sign-off
       reset is taken as the first status after            and the PHY discards its pending beats    byte pending. Channel bench run                 gatesim
-      it, and every later byte is one position            and bytes.                                ``test=reset``.                                 (signoff_second)
+      it, and every later byte is one position            and bytes.                                ``test=reset``.                                 (signoff_third)
       late.
 S4    Reset assertion gates handshake outputs   medium    Two plain registers after the             Top bench run ``test=r5_resets`` (reset at      CI bench; sign-off
       between clock edges, and reaches                    synchronizer, so the ports and the logic  several offsets within a cycle).                gatesim
-      synchronous resets at an uncontrolled               take the reset on one edge.                                                               (signoff_second)
+      synchronous resets at an uncontrolled               take the reset on one edge.                                                               (signoff_third)
       time.
 S5    A remap field with valid 0 has no         medium    An ordered drop command. Record frees     Top bench run ``test=remap``. Channel bench     CI bench; sign-off
       defined outcome, so a channel can shift             the half and reports, playback gives      run ``test=drop``. Scheduler bench run          gatesim
-      by one page or hang.                                zero sectors with ``tuser``, erase        ``test=unmapped``.                              (signoff_second)
+      by one page or hang.                                zero sectors with ``tuser``, erase        ``test=unmapped``.                              (signoff_third)
                                                           reports.
 S6    A core reset clears everything that       medium    The session length and the oldest         Top bench run ``test=r4_core_reset``.           CI bench; sign-off
       identifies the lost pages and the length            incomplete and newest issued pages are                                                    gatesim
-      of the session.                                     kept in registers that only a reset of                                                    (signoff_second)
+      of the session.                                     kept in registers that only a reset of                                                    (signoff_third)
                                                           both domains clears.
 ====  ========================================  ========  ========================================  ==============================================  ======================

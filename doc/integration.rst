@@ -11,9 +11,10 @@ at 900 MHz and ``pclk`` at 100 MHz, asynchronous to each other) and two
 active-low resets. The ports and registers are specified in
 ``doc/interface.rst``, and the design in ``doc/spec.rst``.
 
-Measured figures come from the final databases of commit ``b69e03b``. Each
-stands once in this document, with the run record in ``runs/`` that gives
-it. The block is not signed off at the top (section 9).
+Measured figures come from the final databases of release 1.0 (commit
+``33bb48e``, record ``release_1_0``). Each stands once in this document, with
+the run record in ``runs/`` that gives it. The block is not signed off at the
+top (section 9).
 
 1. Outline
 ==========
@@ -125,30 +126,30 @@ arrival of the block's registers, so an arrival at the pin plus about
 480 ps is the edge at which the block launches and captures at its ports.
 
 The arrival measured at every level is listed below in ps, late-derated in
-functional mode (record ``route_second``, section 4, layout of commit
-``b69e03b``). The early figure is the least early-derated arrival. The timing
-views carry the same tree as their clock tree path (section 5.3).
+functional mode (flat timing of record ``signoff_third``). The early figure
+is the least early-derated arrival. The timing views carry the same tree as
+their clock tree path (section 5.3).
 
 ========  ======  =====  =====  ========  =========  =========  ========  =========  =========
 Level     Kind    Clock  Pins   SS least  SS mean    SS most    FF least  FF mean    FF most
                                 early     late       late       early     late       late
 ========  ======  =====  =====  ========  =========  =========  ========  =========  =========
-top       flop    pclk   89     195.4     223.7      227.6      113.4     131.5      138.1
-top       flop    clk    4,444  405.0     474.5      486.5      239.1     282.1      294.1
-u_chan0   flop    clk    4,285  391.0     471.4      486.3      229.3     275.1      284.5
-u_chan0   macro   clk    4      398.9     468.1      477.4      234.0     275.9      285.9
-u_chan1   flop    clk    4,285  399.3     480.3      495.3      235.6     282.0      291.5
-u_chan1   macro   clk    4      407.2     477.1      486.4      240.3     282.8      292.8
-u_chan2   flop    clk    4,285  393.1     473.5      488.4      231.9     277.9      287.4
-u_chan2   macro   clk    4      400.9     470.2      479.5      236.6     278.7      288.7
-u_chan3   flop    clk    4,285  396.2     477.2      492.2      235.1     281.5      291.0
-u_chan3   macro   clk    4      404.1     474.0      483.3      239.8     282.3      292.3
-u_sched   flop    clk    4,569  414.0     475.8      480.6      243.0     279.2      283.8
-u_sched   macro   clk    8      420.8     483.5      489.1      246.2     281.4      283.1
+top       flop    pclk   89     151.6     174.7      175.7      87.7      101.7      103.2
+top       flop    clk    4,444  402.4     475.9      486.9      230.7     276.9      287.6
+u_chan0   flop    clk    4,285  392.6     469.5      488.3      225.1     266.8      277.2
+u_chan0   macro   clk    4      401.6     462.0      464.4      230.0     262.8      264.5
+u_chan1   flop    clk    4,285  395.1     472.0      490.8      224.8     266.3      276.8
+u_chan1   macro   clk    4      404.1     464.5      466.9      229.7     262.4      264.0
+u_chan2   flop    clk    4,285  393.1     470.3      489.0      227.0     269.0      279.4
+u_chan2   macro   clk    4      402.2     462.8      465.1      231.8     265.0      266.7
+u_chan3   flop    clk    4,285  392.7     469.7      488.5      225.7     267.5      278.0
+u_chan3   macro   clk    4      401.7     462.2      464.6      230.6     263.6      265.2
+u_sched   flop    clk    4,569  414.1     478.9      485.4      232.1     268.5      273.2
+u_sched   macro   clk    8      423.6     486.1      492.5      237.7     270.7      273.0
 ========  ======  =====  =====  ========  =========  =========  ========  =========  =========
 
-The skew between registers joined by a path, over both levels, is 77.5 ps
-at setup and 74.0 ps at hold at SS, and 46.1 ps and 44.8 ps at FF, against
+The skew between registers joined by a path, over both levels, is 78.0 ps
+at setup and 76.5 ps at hold at SS, and 51.0 ps and 55.0 ps at FF, against
 100 ps (same record). Clock uncertainty inside the block is 33 ps for setup
 and 8 ps for hold, with 5% on-chip variation on every cell and wire.
 
@@ -258,14 +259,13 @@ measured again.
 The drops of the levels add, so the limit of 2.5% per rail is shared as
 2.2% for the top and 0.3% for each partition (specification, section 9). The
 static drop that sign-off measured at the power of section 4.4, at the
-typical corner, is listed below (record ``signoff_second``, layout of commit
-``b69e03b``).
+typical corner, is listed below (record ``signoff_third``).
 
 =============  =======  ========  ========
 Level          Share    VDD drop  VSS drop
 =============  =======  ========  ========
-``mmc_top``    2.2%     1.30%     1.31%
-``mmc_chan``   0.3%     0.13%     0.17%
+``mmc_top``    2.2%     1.30%     1.25%
+``mmc_chan``   0.3%     0.14%     0.16%
 ``mmc_sched``  0.3%     0.19%     0.19%
 =============  =======  ========  ========
 
@@ -278,23 +278,23 @@ package resistance are the chip's and come on top.
 Sign-off's power check runs a bench on each final netlist with its extracted
 wires, in functional mode at the typical corner, with ``clk`` at 1.111 ns.
 At the top it adds each tile at its own partition run's power. The figures
-and the bench run that gave each are listed below (record ``signoff_second``,
-layout of commit ``b69e03b``). Sign-off's report of each level names its
-run.
+and the bench run that gave each are listed below (record
+``signoff_third``). Sign-off's report of each level names its run.
 
-=================================  ==========  ======================  ==========================
+=================================  ==========  ======================  ===================================
 Level                              Power       Of it, SRAMs or tiles   Bench run
-=================================  ==========  ======================  ==========================
-``mmc_top``, its own logic         3.4 mW      none                    top, ``test=workload``
-``mmc_chan``, each of four         33.5 mW     26.2 mW in 4 SRAMs      channel, ``test=ecc_cases``
-``mmc_sched``                      40.2 mW     32.7 mW in 8 SRAMs      scheduler, ``test=timers``
-``mmc_top`` with its five tiles    177.7 mW    174.2 mW in the tiles   as above
-=================================  ==========  ======================  ==========================
+=================================  ==========  ======================  ===================================
+``mmc_top``, its own logic         3.3 mW      none                    top, ``test=workload``
+``mmc_chan``, each of four         32.0 mW     26.2 mW in 4 SRAMs      channel, ``test=random``, seed 2,
+                                                                       PHY always ready
+``mmc_sched``                      40.0 mW     32.7 mW in 8 SRAMs      scheduler, ``test=random``, seed 1
+``mmc_top`` with its five tiles    171.4 mW    168.0 mW in the tiles   as above
+=================================  ==========  ======================  ===================================
 
 Only the top's own logic is measured on the sustained workload. The
-partitions' sign-off files name no workload run, so sign-off takes the first
-run of each partition's bench, and the tiles' figures are not those of the
-sustained workload. The SRAMs dominate either way. Each is charged the
+partitions' benches have no sustained workload of their own, so each
+partition's sign-off file names its random traffic run at full pace. The
+SRAMs dominate either way. Each is charged the
 specification's assumed 4 mW per 256x64 or 1.5 mW per 64x28 macro, and its
 view adds 2.55 mW for the clock pin on every edge (0.13 mW for a 64x28 macro
 behind its clock gate). Every figure of this section and of section 4.3 is
@@ -377,8 +377,8 @@ of every scan flip-flop. Both are 0 in function. In shift both clocks run at
 shift. The reset synchronizers and the first stages of the data
 synchronizers are not scanned.
 
-The chains are listed below by level (record ``route_second``, section 4,
-final netlists of commit ``b69e03b``). Every scan flip-flop passes its data
+The chains are listed below by level (record ``route_third``, final
+netlists of release 1.0). Every scan flip-flop passes its data
 inverted, so a chain of an odd number of flip-flops inverts its data.
 
 ===========  ===============  ======  =====  =============================  ==================
@@ -397,7 +397,7 @@ C is the channel, 0 to 3. A full load or unload therefore takes 404 shift
 cycles. The scan shift
 simulation passed alternating and random bits through every chain of every
 level's final netlist at 10 ns and compared them at the scan outputs (record
-``route_second``, section 4).
+``signoff_third``, ``make scan-final``).
 
 6.2 Memory BIST
 ---------------
@@ -412,9 +412,9 @@ and PHY ports stay idle. At the end ``bist_done`` rises and ``bist_fail`` is
 from ``bist_mode`` rising to ``bist_done`` rising (interface specification,
 section 2.10).
 
-One pass took 5,135 cycles of ``clk`` in RTL and on the synthesized and final
-netlists, against a limit of 50,000 (record ``signoff_second``, layout of
-commit ``b69e03b``).
+One pass took 5,135 cycles of ``clk`` in RTL and on the final netlists of
+every level, against a limit of 50,000 (records ``bist_scan`` and
+``signoff_third``).
 
 6.3 Simulations of the test interface
 -------------------------------------
@@ -497,22 +497,21 @@ estimates.
 9. Open items
 =============
 
-The items below are open at this layout.
+The items below are open at release 1.0.
 
-* The top is not signed off. Its last whole sign-off run passed every check
-  but ``drc``, on 2,965 markers of rule M4.W.3 that lie on the SRAMs' M4
+* The top is not signed off. Its whole sign-off run passes every check but
+  ``drc``, on 2,792 markers of rule M4.W.3 that all lie on the SRAMs' M4
   supply stripes inside the partitions. At the top, sign-off takes the SRAMs
   inside the partitions as empty cells, and the partitions' own runs pass
   with the same geometry. The item stands in ``signoff/pending`` as a
   ``tool:`` row, and ``make check-sram-vias`` stands in for it (record
-  ``signoff_second``).
-* Four mutants of the scheduler survive its bench and need better bench runs
-  (record ``signoff_second``, section 3).
-* The top's global route keeps an overflow of about 100 tracks against the
-  router's adjusted capacity, with no gcell edge short of real tracks
-  (record ``route_second``).
-* The layout holds 127,021 cells, 4% over the planned 122,000 (record
-  ``route_second``).
-* The hand-off target and the BIST and scan simulations of the final
-  netlists (section 6.3) are new, and their first runs are still to be
-  recorded.
+  ``signoff_third``).
+* Sixteen mutants of the three benches survive, each with a written argument
+  that it changes no port, none of them proved (record ``mutants_second``).
+* The top's global route ends with an overflow of 100 tracks against the
+  router's adjusted capacity, with no gcell edge short of real tracks, and
+  detailed routing ends with no violation. The cause is the north strip's
+  height against the horizontal wire of the top's data flow; three attempts
+  at the cause are recorded (record ``route_third``).
+* The thinnest timing figure is the flat hold slack of +0.05 ps at FF on a
+  stream input of the top (record ``signoff_third``).

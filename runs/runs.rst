@@ -51,6 +51,15 @@ cells A        mmc_top     global route    +0.8 ps                 0           +
 cells B        mmc_top     global route    -10.3 ps                -34.7 ps    +10.9 ps  113 tracks    none   17,765, edge repair off     top_cells
 cells C to G   mmc_top     global route    +84.8 to +104.0 ps      0           +10.0 ps  19 to 273     none   17,796 to 15,528 cells      top_cells
 cells H        mmc_top     global route    +93.1 and +98.8 ps      0           +10.0 ps  31 and 51     none   15,329 and 15,053 cells     top_cells
+third 1        mmc_top     GDS             +90.9 ps (ECO)          0           +9.3 ps   113 tracks    0      17,765 own cells            route_third
+third 2        mmc_top     GDS             +38.0 ps (ECO)          0           +10.4 ps  73 tracks     0      16,239 own cells            route_third
+third 3        mmc_top     GDS             +1.6 to +45.0 ps (ECO)  0           +0.5 to   31 to 100     0      15,668 to 15,921 cells      route_third
+                                                                               +10.5 ps
+signoff 3a     all levels  sign-off        +27.5 ps (top)          0           +1.8 ps   100 tracks    2,792  record failed, 4bc6c8b      signoff_third
+signoff 3b     mmc_chan    sign-off        +31.1 ps                0           +6.9 ps   12 tracks     0      SIGNOFF PASS                signoff_third
+signoff 3b     mmc_sched   sign-off        +48.8 ps                0           +6.9 ps   1 track       0      SIGNOFF PASS                signoff_third
+signoff 3b     mmc_top     sign-off        +27.5 ps                0           +1.8 ps   100 tracks    2,792  SIGNOFF OPEN                signoff_third
+flat 3         all levels  flat timing     +41.8 ps                0           +0.05 ps  none          none   insertion 492.5, skew 78.0  signoff_third
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -75,7 +84,9 @@ signoff_first      whole sign-off runs of the two partitions (superseded by
 ir_partition       the partitions' own IR drop, its diagnosis and fix
 route_second       second pass of every level to GDS, the top's congestion,
                    flat timing and the own scripts on the final layouts
+                   (figures superseded by route_third)
 signoff_second     whole sign-off runs of every level on the second pass
+                   (superseded by signoff_third)
 bist_scan          memory BIST on the RTL and every level's final netlist, scan
                    shift through every chain of the final netlists
 model_second       the two protocol models run against the frozen specification
@@ -83,4 +94,12 @@ top_cells          the top's own cells by purpose, stage and path, their causes,
                    and trials of the fixes to global route
 mutants_second     every mutant survivor, the scheduler runs that catch three,
                    the arguments for the rest, and the CI time
+eco_stage          the flow's last stage, repair on the routed database in every
+                   mode, what it found on the final layouts and the repairs seen
+route_third        third pass: the top's repair cells at their causes, the
+                   attempts at the top's global-route overflow, final figures
+signoff_third      the two ``make signoff`` runs of the third pass, renewed
+                   record figures, the own scripts on the final layouts
+release_1_0        the release run from a clean checkout: sign-off, hand-off
+                   views and the release bars
 =================  ==============================================================
