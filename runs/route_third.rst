@@ -129,7 +129,7 @@ mode are in record "Third whole sign-off run".
 Figure                             ``mmc_chan``      ``mmc_sched``      ``mmc_top``
 =================================  ================  =================  =================
 cells synthesized                  17,241            19,866             11,620
-cells routed, no fillers or taps   18,929            21,794             15,921 (own)
+cells routed, no fillers or taps   18,925            21,786             15,921 (own)
 hold buffers                       547               465                722
 cells with SLVT                    0                 0                  0
 cell area with macros (um2)        6,161             6,561              57,631 (tiles in)
@@ -142,7 +142,7 @@ mean flip-flop latency             226.8 ps          226.0 ps           475.9 ps
 longest scan chain                 358               381                404
 =================================  ================  =================  =================
 
-Over all levels, with the channel four times, the layout holds 113,431
+Over all levels, with the channel four times, the layout holds 113,407
 cells (fillers and taps aside), 7% under the 122,000 of the requirements,
 against 127,021 on the second pass. The partitions' registers, timed
 through the top's tree, arrive at 474.6 to 478.3 ps (pin arrival plus the
