@@ -24,40 +24,43 @@ test interface and hand-off files, is described in
 ## Targets and results
 
 The targets of the specification are listed below against the measured
-results, with the run record (in `runs/`) and the commit that gave each. The
-whole sign-off runs are recorded in `runs/signoff_second.rst`; the layout
-figures come from the final databases of commit b69e03b.
+results, with the run record (in `runs/`) that gave each. Every figure comes
+from one `make signoff` run on a clean checkout of commit 33bb48e, the
+release 1.0 run (record `release_1_0`), unless the record column says
+otherwise.
 
-| Target | Limit | Measured | Record | Commit |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | mmc_chan PASS, mmc_sched PASS, mmc_top OPEN: every check passes but drc rule M4.W.3, which stands in `signoff/pending` as a `tool:` row | signoff_second | b69e03b |
-| Setup at SS, 5% OCV, 33 ps uncertainty, 900 MHz | slack 0 | sign-off: +27.8 ps chan, +42.1 ps sched, +14.1 ps top; flat over all levels: +38.0 ps | signoff_second, route_second | b69e03b |
-| Hold at FF, 8 ps uncertainty | slack 0 | sign-off: +8.1 ps chan, +5.4 ps sched, +8.0 ps top; flat over all levels: +8.3 ps | signoff_second, route_second | b69e03b |
-| Clock insertion at any flop or macro pin, both levels | at most 595 ps | 495.3 ps (flat timing) | route_second | b69e03b |
-| Skew over both levels | at most 100 ps | 77.5 ps between registers joined by a path (flat timing) | route_second | b69e03b |
-| Port budgets: stream, PHY, APB | 445 ps, 555 ps, 4.5 ns | in the SDC of every mode; sign-off's slack and constrained checks pass at every level | signoff_second | b69e03b |
-| Starting utilization, channel and scheduler | 54%, 52% | 53.9%, 51.8% (floorplan check) | route_second | b69e03b |
-| Top channels between tiles | at most 12 um | 9.936 um | route_second | b69e03b |
-| SLVT share of cells | at most 32%, per level and in all | 0% at every level and in all (LVT and RVT only) | route_second | b69e03b |
-| Static IR drop, top | 2.2% of the rail | 1.30% VDD, 1.31% VSS (sign-off, bump sources) | signoff_second | b69e03b |
-| Static IR drop, partition | 0.3% of the rail | channel 0.13% VDD, 0.17% VSS; scheduler 0.19% VDD, 0.19% VSS (sign-off) | ir_partition, signoff_second | b69e03b |
-| Scan chains | at most 450 flip-flops, inside one level | 358 chan, 381 sched, 404 top (84 in the top's pclk chain); shift simulation passes on every chain of the final netlists | route_second | b69e03b |
-| Coverage of each level's bench | 90% of lines and branches | chan 99.2% and 99.2%, sched 100% and 100%, top 99.7% and 99.4% (in CI) | signoff_second | b69e03b |
-| Stripe command to the channel input registers | at most 8 cycles | 6 | signoff_second | b69e03b |
-| Sustained record | at least 1,200 MB/s | 1,423 MB/s | signoff_second | b69e03b |
-| Sustained playback, 24 errors per codeword | at least 1,200 MB/s | 1,391 MB/s | signoff_second | b69e03b |
-| Memory BIST on 24 macros | at most 50,000 cycles | 5,135, in RTL and on the synthesized and final netlists | signoff_second | b69e03b |
-| Cells, channel (planned 23,000) | ceiling 46,000 | 17,241 synthesized, 19,729 routed | route_second | b69e03b |
-| Cells, scheduler (planned 18,000) | ceiling 36,000 | 19,866 synthesized, 21,929 routed | route_second | b69e03b |
-| Cells, top's own (planned 12,000) | ceiling 24,000 | 11,596 synthesized, 26,176 routed | route_second | b69e03b |
-| Die outline | stated at RTL freeze | 582.336 x 130.68 um = 76,100 um2 (specification, section 8.1.1) | route_second | b69e03b |
+| Target | Limit | Measured | Record |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | mmc_chan PASS, mmc_sched PASS, mmc_top OPEN: every check passes but drc rule M4.W.3, which stands in `signoff/pending` as a `tool:` row; `make check-sram-vias` stands in and passes | signoff_third |
+| Setup at SS, 5% OCV, 33 ps uncertainty, 900 MHz | slack 0 | sign-off: +31.1 ps chan, +48.8 ps sched, +27.5 ps top; flat over all levels: +41.8 ps | signoff_third |
+| Hold at FF, 8 ps uncertainty | slack 0 | sign-off: +6.9 ps chan, +6.9 ps sched, +1.8 ps top; flat over all levels: +0.05 ps | signoff_third |
+| Clock insertion at any flop or macro pin, both levels | at most 595 ps | 492.5 ps (flat timing) | signoff_third |
+| Skew over both levels | at most 100 ps | 78.0 ps between registers joined by a path (flat timing) | signoff_third |
+| Port budgets: stream, PHY, APB | 445 ps, 555 ps, 4.5 ns | in the SDC of every mode; sign-off's slack and constrained checks pass at every level | signoff_third |
+| Starting utilization, channel and scheduler | 54%, 52% | 53.9%, 51.8% (floorplan check) | signoff_third |
+| Top channels between tiles | at most 12 um | 9.936 um | signoff_third |
+| SLVT share of cells | at most 32%, per level and in all | 0% at every level and in all (LVT and RVT only) | signoff_third |
+| Static IR drop, top | 2.2% of the rail | 1.30% VDD, 1.25% VSS (sign-off, bump sources) | signoff_third |
+| Static IR drop, partition | 0.3% of the rail | channel 0.14% VDD, 0.16% VSS; scheduler 0.19% VDD, 0.19% VSS (sign-off) | signoff_third |
+| Scan chains | at most 450 flip-flops, inside one level | 358 chan, 381 sched, 404 top (84 in the top's pclk chain); shift simulation passes on every chain of the final netlists | signoff_third |
+| Coverage of each level's bench | 90% of lines and branches | chan 99.2% and 99.2%, sched 100% and 100%, top 99.7% and 99.4% (in CI) | signoff_third |
+| Stripe command to the channel input registers | at most 8 cycles | 6 | signoff_third |
+| Sustained record | at least 1,200 MB/s | 1,423 MB/s | signoff_third |
+| Sustained playback, 24 errors per codeword | at least 1,200 MB/s | 1,391 MB/s | signoff_third |
+| Memory BIST on 24 macros | at most 50,000 cycles | 5,135, in RTL and on the final netlist of every level | bist_scan, signoff_third |
+| Cells, channel (planned 23,000) | ceiling 46,000 | 17,241 synthesized, 18,925 routed | route_third |
+| Cells, scheduler (planned 18,000) | ceiling 36,000 | 19,866 synthesized, 21,786 routed | route_third |
+| Cells, top's own (planned 12,000) | ceiling 24,000 | 11,620 synthesized, 15,921 routed | route_third |
+| Cells in all, four channels (planned 122,000) | estimate | 113,407 routed, 7% under | route_third |
+| Die outline | stated at RTL freeze | 582.336 x 130.68 um = 76,100 um2 (specification, section 8.1.1), at most 76,100 um2 in the limits | signoff_third |
 
-The channel is 25% under its estimate with the codec parallelism at its
+The channel is under its estimate with the codec parallelism at its
 largest allowed value (6 bits per cycle), because the codec is smaller than
 planned, and the scheduler is 10% over because of its 32 die timers
-(runs/synth_first.rst). The cell ceilings bind the synthesized counts; the
-top's routed count doubles its synthesized one through repair, hold
-buffers and the repeaters of the scan inputs to the far tiles.
+(runs/synth_first.rst). The top's routed count is 37% over its synthesized
+one: 2,720 repeaters on the long stream, read-data and scan wires, 722 hold
+buffers, most of them on the stream inputs, whose budget leaves no hold
+margin, 470 port buffers and the clock tree (runs/route_third.rst).
 
 ## RTL freeze
 
@@ -68,31 +71,46 @@ change needs a reason from a report, a review or a failing test. The die
 outline that the starting utilizations give, 582.336 x 130.68 um, is derived
 in section 8.1.1 of the specification.
 
-## Closed and open
+## Release 1.0
 
-Closed: the specification, interface and review table; the reference model
-and the two protocol models; the RTL of every unit at full size, frozen; the
-three self-checking benches, which pass in Verilator and in the simulator,
-and their coverage, now in CI; every level through the whole flow to GDS,
-rebuilt by make from committed files; the whole sign-off runs of the
-channel and the scheduler (SIGNOFF PASS); flat timing over all levels; the
-macro-pin report; the scan shift and four-state reset checks on the final
-netlists.
+Release 1.0 is commit 33bb48e. From a clean checkout of it with an empty
+`build/`, `make signoff` ran once, then `make handoff`, then `signoff run
+--release` on each level (record `runs/release_1_0.rst`, with the commands,
+times and verdicts).
 
-The top's whole sign-off run passes every check but `drc`, on 2,965
-markers of rule M4.W.3 (runs/signoff_second.rst). They are the landings of
-the partitions' SRAM grid vias on the SRAMs' own M4 supply stripes: at the
-top, sign-off takes the SRAMs inside the partitions as empty cells rather
-than as their LEF pins, as the partitions' own runs take them, where the
-same geometry passes. The item stands in `signoff/pending` as a `tool:` row,
-and `make check-sram-vias` stands in: it checks that every M4 via landing
-over an SRAM lies inside one of that SRAM's supply stripes.
+Signed off: `mmc_chan` and `mmc_sched`, each SIGNOFF PASS in `make
+signoff` and under the release bars (`signoff run --release`). Every project script passed on the final layouts: flat
+timing over all levels in every mode at SS and FF, the macro-pin report, the
+scan shift through every chain and the memory BIST on all 24 macros on the
+final netlists, the four-state reset check, the floorplan and scan-target
+check, and the SRAM via check. `make handoff` wrote and read back every view
+of every level, 20 views in all, each passing.
 
-Open: the top's drc item above (a `tool:` row); 16 mutant survivors over the
-three levels, which by the arguments of runs/mutants_second.rst show at no
-port but are not proved; the top's global route keeps an overflow of about 100
-tracks against the router's adjusted capacity, with no gcell edge short of
-real tracks; the layout holds 4% more cells than the 122,000 planned (127,021).
+Not signed off: `mmc_top`, whose sign-off is OPEN on one item in `make
+signoff` and fails the release bars on that item alone. Its drc check flags 2,792 markers of rule M4.W.3, and all of them
+lie on the M4 supply stripes of the SRAMs inside the partitions: at the top,
+sign-off takes those SRAMs as empty cells, not as their LEF pins, as the
+partitions' own runs take them, where the same geometry passes. The item
+stands in `signoff/pending` as a `tool:` row, and `make check-sram-vias`
+stands in for it and passes.
+
+Open items, with their figures:
+
+- the top's drc item above (2,792 markers, all on SRAM supply stripes);
+- the top's global route ends with 100 tracks of overflow against the
+  router's adjusted capacity (25% held back on every layer), with no gcell
+  edge short of real tracks and no violation after detailed routing; three
+  attempts at the cause took it from 147, and the rest follows from the
+  north strip's height (runs/route_third.rst);
+- 16 mutants survive the benches (8 of the channel, 2 of the scheduler, 6 of
+  the top), each with a written argument that no port shows it, none proved
+  (runs/mutants_second.rst);
+- the thinnest timing figure is the flat hold slack at FF, +0.05 ps on a
+  stream input of the top (runs/signoff_third.rst);
+- SRAM timing, power and IR drop rest on the kit's typical-only SRAM views
+  and the specification's assumed macro power, so they are estimates
+  ([doc/integration.rst](doc/integration.rst), section 8).
+
 
 ## Using the repository
 
@@ -100,21 +118,35 @@ The checks that CI runs are one command:
 
     make test
 
-It runs the reference model's tests, the four-state reset check on the RTL,
-`signoff run --only lock,design,bench,coverage` and `--only mutants` at every
-level, the placement of every level with its checks, the equivalence proof
-of the channel's placed netlist against its RTL, `signoff run --early` on
-every placed level, and the scan shift through every chain. Outside CI, `make
-model` runs the two protocol models (about 2.5 minutes), `make flow-all`
-places every level, `make final-mmc_top` takes every level to GDS (about ten
-minutes), `make flat-timing` times all levels flat, `make
-macro-pins-mmc_chan macro-pins-mmc_sched` reports the paths into the macros,
-`make scan-shift` and `make reset-x-final` check the final netlists, `make
-check-sram-vias` checks the partitions' via landings on the SRAMs (the own
-check that stands in for the top's drc item in `signoff/pending`), `make
-ir-sources` writes the top's supply sources, `make pictures pictures-final`
-draws the layout pictures (`make picture-readme` the one above), and `make
-signoff` runs the whole sign-off of every level, the partitions first.
+It runs the reference model's tests, the four-state reset check and the
+memory BIST on the RTL, `signoff run --only lock,design,bench,coverage` and
+`--only mutants` at every level, the placement of every level with its
+checks, the equivalence proof of the channel's placed netlist against its
+RTL, `signoff run --early` on every placed level, and the scan shift through
+every chain.
+
+The sign-off of the design is one command outside CI:
+
+    make signoff
+
+It builds every level to GDS through its ECO stage, runs the `signoff`
+command on each level alone, the partitions first, then the project's own
+scripts on the final layouts: flat timing, the macro-pin report, the scan
+shift and the memory BIST on the final netlists, the four-state reset check,
+the floorplan and scan-target check and the SRAM via check. It prints one
+summary line per level and per script, and fails if any failed. On a clean
+checkout it took about an hour. `make handoff` then writes the hand-off views
+of every level into `build/handoff/` and reads each back
+([doc/integration.rst](doc/integration.rst), section 7).
+
+Single steps are targets of their own: `make final-LEVEL` (through the ECO
+stage), `make flat-timing`, `make macro-pins-mmc_chan macro-pins-mmc_sched`,
+`make bist-rtl`, `make bist-final`, `make scan-final`, `make reset-x-final`,
+`make check-final`, `make check-sram-vias` (the own check that stands in for
+the top's drc item in `signoff/pending`), `make added-cells` (the top's cells
+by purpose), `make ir-sources` (the top's supply sources), `make model` (the
+two protocol models, about 2.5 minutes) and `make pictures pictures-final`
+(`make picture-readme` draws the picture above).
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS is signed off, and open items stand in `signoff/pending`. It also needs
