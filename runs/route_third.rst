@@ -151,20 +151,23 @@ partition's own mean, against 480 +- 10 ps).
 The top's own cells are listed below by purpose, from ``make added-cells``
 on the final database (record "Top cells by purpose" for the second pass).
 
-==================================  ===========  ===========
-Class                               Second pass  Third pass
-==================================  ===========  ===========
-synthesis logic                     11,537       11,562
-design-rule repair at global route  6,984        23
-hold buffers                        3,485        722
-timing-driven placement buffers     1,991        1,567
-scan input and output repeaters     1,083        521
-setup repeaters and rebuilt logic   312          632
-clock tree and padding              361          346
-port buffers and scan port cells    339          470
-other                               84           78
-all, taps aside                     26,176       15,921
-==================================  ===========  ===========
+==================================  ===========  ===========  =================
+Class                               Second pass  Third pass   Third pass (um2)
+==================================  ===========  ===========  =================
+synthesis logic                     11,537       11,562       2,387.6
+design-rule repair at global route  6,984        23           1.7
+hold buffers                        3,485        722          58.2
+timing-driven placement buffers     1,991        1,567        129.0
+scan input and output repeaters     1,083        521          64.8
+setup repeaters and rebuilt logic   312          632          54.4
+clock tree and padding              361          346          79.9
+port buffers and scan port cells    339          470          41.1
+other                               84           78           5.8
+all, taps aside                     26,176       15,921       2,822.7
+==================================  ===========  ===========  =================
+
+The second pass's areas are in record "Top cells by purpose" (3,781.1 um2
+in all).
 
 Of the 722 hold buffers, 436 lie on the stream and APB input paths, whose
 minimum input delay of 0 is measured from the mean clock arrival while
