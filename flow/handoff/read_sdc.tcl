@@ -9,7 +9,8 @@ foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $name
 
-# The file must stand alone, without the sign-off helper or any other file
+# The file must stand alone, without the sign-off command's SDC procedures
+# or any other file
 set file [open $::env(HANDOFF_SDC)]
 set lines [split [read $file] "\n"]
 close $file
