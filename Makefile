@@ -21,6 +21,7 @@ include flow/bist.mk
 include flow/timing/timing.mk
 include flow/handoff.mk
 include flow/cells.mk
+include eco/fail_count/fail_count.mk
 include model/model.mk
 
 # ============================================================================

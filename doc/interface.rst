@@ -287,16 +287,21 @@ Bit  Name              Set when
 
 The status bits are listed below.
 
-===  =================  =====================================================
-Bit  Name               Meaning
-===  =================  =====================================================
-0    ``ACTIVE``         a session is active
-1    ``STARTED``        the dies have been started and sessions can start
-2    ``SPACE_FULL``     the latest record session reached the last stripe page
-3    ``BIST_DONE``      a BIST pass has finished since the last core reset
-4    ``BIST_FAIL``      that pass found a fault
-5    ``FAIL_PENDING``   ``FAIL_QUEUE`` holds a report
-===  =================  =====================================================
+====  =================  =====================================================
+Bit   Name               Meaning
+====  =================  =====================================================
+0     ``ACTIVE``         a session is active
+1     ``STARTED``        the dies have been started and sessions can start
+2     ``SPACE_FULL``     the latest record session reached the last stripe page
+3     ``BIST_DONE``      a BIST pass has finished since the last core reset
+4     ``BIST_FAIL``      that pass found a fault
+5     ``FAIL_PENDING``   ``FAIL_COUNT`` is not 0
+12:8  ``FAIL_COUNT``     reports held in ``FAIL_QUEUE``, 0 to 16
+====  =================  =====================================================
+
+``FAIL_COUNT`` comes with release 1.1, and section 2.6.1 gives its timing. In
+release 1.0 bits 12:8 read 0 and ``FAIL_PENDING`` followed the queue's head
+register, one cycle behind the queue.
 
 2.6 FAIL_QUEUE
 --------------
@@ -320,6 +325,51 @@ marks that page's sectors with ``m_axis_tuser``. A failed erase is reported
 before any program reaches the block, so firmware can remap the block first.
 A read that the core takes in the same cycle as a new report still returns the
 older head, and the new report stays in the queue.
+
+2.6.1 Fill level (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core carries out one register access at a time, each in one ``clk`` cycle,
+its execute cycle. A ``STATUS`` read returns the queue as it stands at the
+start of that cycle, after every change taken at an earlier edge.
+``FAIL_PENDING`` and ``FAIL_COUNT`` come from that one sample, so
+``FAIL_PENDING`` is 1 exactly when ``FAIL_COUNT`` is not 0, in every read.
+
+Up to four reports, one from each channel, enter the queue in one cycle and
+are counted together from the next cycle on. A ``FAIL_QUEUE`` read removes its
+report in the cycle after its own execute cycle, and the next access is
+carried out at least three cycles later. A ``STATUS`` read therefore never
+meets a removal in its execute cycle, and it counts the removal of every
+``FAIL_QUEUE`` read before it. A ``FAIL_QUEUE`` read that follows a ``STATUS``
+read with ``FAIL_COUNT`` = n, with no core reset between them, returns a
+valid report whenever n is not 0.
+
+The outcome of each case that meets the execute cycle of a ``STATUS`` read,
+or the cycle before it, is listed below. Here n is the number of reports
+held at the start of the cycle in question.
+
+==============================================  ==========================================================
+Case                                            ``STATUS`` read returns
+==============================================  ==========================================================
+k reports, 1 to 4, enter in the execute cycle   ``FAIL_COUNT`` = n; the next read counts them
+k reports entered in the cycle before           ``FAIL_COUNT`` = n + k
+A ``FAIL_QUEUE`` read removed a report earlier  ``FAIL_COUNT`` = n, where n already lacks that report
+k reports enter in the cycle of that removal    the count moves once, by k - 1; the removal frees one
+                                                entry for them, so a full queue then takes one report
+A report is lost to a full queue                ``FAIL_COUNT`` = 16; a lost report is never counted, and
+                                                ``EVENTS.FAIL_LOST`` is set
+Core reset alone                                the queue is emptied on the edge at which the logic takes
+                                                the reset; a read waiting then, and the first read after
+                                                the release, return ``FAIL_COUNT`` = 0 and
+                                                ``FAIL_PENDING`` = 0
+APB reset alone                                 the queue keeps its reports; the first read after the
+                                                release returns the number held at its execute cycle,
+                                                without the report of an abandoned ``FAIL_QUEUE`` read
+                                                whose request had reached the core (section 3.2)
+==============================================  ==========================================================
+
+A read never returns part of a group of reports that entered together, a value
+above 16, or a report that was lost.
 
 2.7 Busy times
 --------------
@@ -451,6 +501,8 @@ APB writes a busy time while a die        the running timer keeps its value; the
 is busy                                   operation uses the new one
 APB reads ``FAIL_QUEUE`` while a report   the older head is returned and removed; the new
 enters it                                 report stays
+APB reads ``STATUS`` while reports enter  as section 2.6.1 lists (release 1.1)
+or leave ``FAIL_QUEUE``
 APB writes ``TABLE_DATA`` while a stripe  lookups come first; whether a command that enters
 command looks up the same field           the scheduler in the same cycle sees the old or the
                                           new field is not defined, so firmware changes a

@@ -1,0 +1,108 @@
+# ============================================================================
+# fail_count.mk : release 1.1 ECO, FAIL_COUNT in STATUS
+# ============================================================================
+
+# The release 1.0 sources and databases stay as they are. The RTL and bench
+# patches apply to copies under build/, the patched top is synthesized as the
+# reference of the equivalence check, and the ECO script changes the routed
+# top of release 1.0 that its ECO stage wrote.
+
+FC_DIR     := eco/fail_count
+FC_BUILD   := build/mmc_top_fail_count
+FC_SOURCES  = $(patsubst rtl/%,$(FC_BUILD)/src/rtl/%,$(FLOW_SOURCES))
+FC_PATCHES := $(sort $(wildcard $(FC_DIR)/*.patch))
+FC_RESULTS := build/mmc_top/orfs/results/asap7/mmc_top/fail_count
+FC_OBJECTS := build/mmc_top/orfs/objects/asap7/mmc_top/fail_count
+FC_START   := build/mmc_top/eco
+
+.PHONY: fail-count-sources fail-count-synth fail-count-eco fail-count
+
+fail-count-sources: $(FC_BUILD)/src.done
+fail-count-synth: $(FC_BUILD)/synth.done
+fail-count-eco fail-count: $(FC_BUILD)/eco.done
+
+# ---------------------------------------------------------------- patched copies
+
+$(FC_BUILD)/src.inputs: FORCE
+	@$(call stage_inputs,$(FLOW_SOURCES) $(sort $(wildcard tests/*.sv tests/models/*.sv)) $(FC_PATCHES),, \
+	  $(FC_BUILD)/src/rtl/mmc_top.sv)
+
+$(FC_BUILD)/src.done: $(FC_BUILD)/src.inputs
+	rm -rf $(FC_BUILD)/src && mkdir -p $(FC_BUILD)/src/tests
+	cp -r rtl $(FC_BUILD)/src/
+	cp -r tests/*.sv tests/models $(FC_BUILD)/src/tests/
+	for patch in $(FC_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(FC_BUILD)/src < $$patch || exit 1; done
+	touch $@
+
+# ---------------------------------------------------------------- reference netlist
+
+$(FC_BUILD)/synth.inputs: $(FC_BUILD)/src.done $(call level_views_ready,mmc_top) FORCE
+	@$(call stage_inputs,$(FC_SOURCES) constraints/mmc_top.flow.sdc $(SYNTH_SCRIPT) tools/tools.mk \
+	  $(call level_views,mmc_top,WC),$(SYNTH_LIBS) $(SYNTH_DONT_USE),$(FC_BUILD)/synth/synth.v)
+
+$(FC_BUILD)/synth.done: $(FC_BUILD)/synth.inputs
+	rm -rf $(FC_BUILD)/synth && mkdir -p $(FC_BUILD)/synth
+	$(call synthesize,mmc_top,$(FC_BUILD)/synth,constraints/mmc_top.flow.sdc,$(FC_SOURCES),$(call level_macro_libs,mmc_top),$(mmc_top_PARTITIONS))
+	@$(call synth_summary,$(FC_BUILD)/synth)
+	touch $@
+
+# ---------------------------------------------------------------- ECO on the routed top
+
+fc_libs_wc = $(KIT_LIBS_WC) $(call level_routed_libs,mmc_top)
+fc_libs_bc = $(call level_routed_libs_bc,mmc_top)
+fc_modes   = $(foreach mode,$(ECO_MODES),$(mode) constraints/mmc_top.$(mode).sdc)
+
+# $(call fc_paths,ODB,SPEF,LABEL): slack at the changed result bits
+fc_paths = PATHS_ODB=$(1) PATHS_SPEF=$(2) PATHS_LABEL=$(3) PATHS_OUT=$(FC_BUILD)/eco \
+  ECO_LIBS_WC='$(fc_libs_wc)' ECO_LIBS_BC='$(fc_libs_bc)' ECO_MODES='$(fc_modes)' PLATFORM_DIR=$(KIT_DIR) \
+  $(call layout_tcl,$(FC_DIR)/paths.tcl,$(FC_BUILD)/eco/$(3).paths.log) \
+  || { tail -20 $(FC_BUILD)/eco/$(3).paths.log; exit 1; }
+
+# $(call fc_check,ODB,SPEF,REPAIR,LABEL): the ECO stage's timing in every mode,
+# and with REPAIR = 1 its repair of only the kinds that fail
+fc_check = ECO_ODB=$(1) ECO_SPEF=$(2) ECO_REPAIR=$(3) ECO_LABEL=$(4) ECO_OUT=$(FC_BUILD)/eco \
+  ECO_RESULT=$(FC_RESULTS)/6_1_fill.odb ECO_MAX_LAYER=$(mmc_top_MAX_LAYER) $(ECO_MARGINS) \
+  ECO_LIBS_WC='$(fc_libs_wc)' ECO_LIBS_BC='$(fc_libs_bc)' ECO_MODES='$(fc_modes)' PLATFORM_DIR=$(KIT_DIR) \
+  $(call layout_tcl,$(FLOW_HOOKS)/eco.tcl,$(FC_BUILD)/eco/$(4).log) \
+  || { tail -20 $(FC_BUILD)/eco/$(4).log; exit 1; }
+
+# Final report, extraction and GDS of the variant, then its DEF and netlist
+fc_finish = $(call run_flow,mmc_top,$(call level_routed_flow,mmc_top) FLOW_VARIANT=fail_count do-6_report do-gds,$(FC_BUILD)/eco/$(1).flow.log) && \
+  STAGE_ODB=$(FC_RESULTS)/6_final.odb STAGE_DEF=$(FC_BUILD)/eco/6_final.def STAGE_NETLIST=$(FC_BUILD)/eco/6_final.v \
+  $(call layout_tcl,$(FLOW_HOOKS)/save.tcl,$(FC_BUILD)/eco/save.log) && \
+  cp $(FC_RESULTS)/6_final.odb $(FC_RESULTS)/6_final.spef $(FC_RESULTS)/6_final.gds $(FC_BUILD)/eco/
+
+$(FC_BUILD)/eco.inputs: build/mmc_top/eco.done $(FC_BUILD)/synth.done FORCE
+	@$(call stage_inputs,$(FC_START)/6_final.odb $(FC_START)/6_final.spef $(FC_DIR)/eco.tcl $(FC_DIR)/paths.tcl \
+	  $(call eco_sdcs,mmc_top) flow/mmc_top/config.mk $(FLOW_COMMON) $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/final_rc.tcl \
+	  $(FLOW_HOOKS)/route_report.tcl $(call level_routed_views,mmc_top) \
+	  $(foreach block,$(mmc_top_PARTITIONS),build/$(block)/eco/6_final.gds),$(ECO_MARGINS), \
+	  $(FC_BUILD)/eco/6_final.gds $(FC_BUILD)/eco/6_final.def)
+
+$(FC_BUILD)/eco.done: $(FC_BUILD)/eco.inputs
+	rm -rf $(FC_BUILD)/eco $(FC_RESULTS) $(FC_OBJECTS)
+	mkdir -p $(FC_BUILD)/eco $(FC_RESULTS)
+	cp -r $(call stage_objects,mmc_top) $(FC_OBJECTS)
+	$(call fc_paths,$(FC_START)/6_final.odb,$(FC_START)/6_final.spef,before)
+	FC_ODB=$(FC_START)/6_final.odb FC_RESULT=$(FC_RESULTS)/6_1_fill.odb FC_OUT=$(FC_BUILD)/eco \
+	  FC_MAX_LAYER=$(mmc_top_MAX_LAYER) $(call layout_tcl,$(FC_DIR)/eco.tcl,$(FC_BUILD)/eco/edit.log) \
+	  || { tail -20 $(FC_BUILD)/eco/edit.log; exit 1; }
+	for sdc in 5_route 6_1_fill 6_final; do cp $(call stage_results,mmc_top)/5_route.sdc $(FC_RESULTS)/$$sdc.sdc; done
+	$(call fc_finish,edit)
+	$(call fc_check,$(FC_BUILD)/eco/6_final.odb,$(FC_BUILD)/eco/6_final.spef,1,check)
+	if ! grep -q "^ECO repair none (0 failures)" $(FC_BUILD)/eco/check.log; then $(call fc_finish,repair); fi
+	$(call fc_check,$(FC_BUILD)/eco/6_final.odb,$(FC_BUILD)/eco/6_final.spef,0,after)
+	$(call fc_paths,$(FC_BUILD)/eco/6_final.odb,$(FC_BUILD)/eco/6_final.spef,after)
+	REPORT_ODB=$(FC_BUILD)/eco/6_final.odb REPORT_SDC=constraints/mmc_top.flow.sdc \
+	  REPORT_LIBS_WC='$(fc_libs_wc)' REPORT_LIBS_BC='$(fc_libs_bc)' \
+	  REPORT_SPEF=$(FC_BUILD)/eco/6_final.spef REPORT_OUT=$(FC_BUILD)/eco REPORT_DRC=$(FC_BUILD)/eco/route_drc.rpt \
+	  REPORT_GRT_LOG=build/mmc_top/grt/flow.log REPORT_GRT_CONGESTION=build/mmc_top/grt/congestion_post_recover_power.rpt \
+	  $(call clock_settings,mmc_top) PLATFORM_DIR=$(KIT_DIR) \
+	  $(call layout_tcl,$(FLOW_HOOKS)/route_report.tcl,$(FC_BUILD)/eco/report.log) \
+	  || { tail -20 $(FC_BUILD)/eco/report.log; exit 1; }
+	@grep -h "^ECO-FC added\|^ECO-FC fillers\|^ECO-FC moved" $(FC_BUILD)/eco/edit.log
+	@grep -h "^ECO\b" $(FC_BUILD)/eco/check.log $(FC_BUILD)/eco/after.log
+	@grep -h "^PATHS" $(FC_BUILD)/eco/before.paths.log $(FC_BUILD)/eco/after.paths.log
+	@grep "^FIGURE\|^CLOCK\|^CHECK" $(FC_BUILD)/eco/report.log
+	@! grep "^CHECK .* FAIL" $(FC_BUILD)/eco/report.log
+	touch $@
