@@ -61,18 +61,21 @@ check-early: $(foreach level,$(LEVELS),early-$(level))
 # ============================================================================
 
 SIGNOFF_OUT     := build/signoff
+SIGNOFF_CONFIGS := $(LEVELS) mmc_top_fail_count
 SIGNOFF_SCRIPTS := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-final bist-final \
-                   reset-x-final check-final check-sram-vias
+                   reset-x-final check-final check-sram-vias $(FC_SCRIPTS)
 
-# Every level is built to GDS through its ECO stage, partitions first. The
-# command then judges each level alone, the partitions ahead of the top,
-# whose levels check reads their runs, and the project's own scripts run on
-# the final layouts. Every step runs even after another fails; the target
-# fails at the end if any did, with one line each in the summary.
+# Every level is built to GDS through its ECO stage, partitions first, and
+# then the release 1.1 ECO on the top. The command then judges each level
+# alone, the partitions ahead of the top, whose levels check reads their
+# runs, then the ECO's top, and the project's own scripts run on the final
+# layouts of both releases. Every step runs even after another fails; the
+# target fails at the end if any did, with one line each in the summary.
 signoff:
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
 	for level in $(LEVELS); do $(MAKE) --no-print-directory final-$$level || exit 1; done
-	for level in $(LEVELS); do \
+	$(MAKE) --no-print-directory fail-count
+	for level in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  status=$$?; verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT)/$$level.log | tail -1); \

@@ -15,7 +15,7 @@ handoff_kit_SS := WC
 handoff_kit_TT := TC
 handoff_kit_FF := BC
 
-handoff_input = build/$(1)/$(HANDOFF_STAGE)/6_final.$(2)
+handoff_input = $(if $(filter eco,$(HANDOFF_STAGE)),$(call final_dir,$(1)),build/$(1)/$(HANDOFF_STAGE))/6_final.$(2)
 handoff_view  = $(HANDOFF_OUT)/$(1)/$(1)$(2)
 handoff_log   = build/$(1)/handoff/$(2).log
 

@@ -33,6 +33,10 @@ $(VERIFY_CELLS)/done: $(VERIFY_CELL_SOURCES)
 # Scan shift through every chain
 # ============================================================================
 
+# Folder of a level's final database. FINAL_DIR_LEVEL names another, such as
+# that of a later ECO on the level.
+final_dir = $(or $(FINAL_DIR_$(1)),build/$(1)/eco)
+
 # The ECO stage's netlist by default; SCAN_STAGE=place takes the placed one, and
 # SCAN_NETLIST names any other netlist of a single level.
 SCAN_STAGE        ?= eco
@@ -69,7 +73,7 @@ $(foreach level,$(VERIFY_LEVELS),scan-shift-$(level)): scan-shift-%: $(if $(SCAN
 # The hand-off netlists come from the ECO stage; SIM_STAGE=final takes the
 # routed ones before it, and any stage of SCAN_FILE_STAGE above can be named.
 SIM_STAGE  ?= eco
-sim_netlist = build/$(1)/$(SCAN_FILE_$(SIM_STAGE))
+sim_netlist = $(if $(filter eco,$(SIM_STAGE)),$(call final_dir,$(1))/6_final.v,build/$(1)/$(SCAN_FILE_$(SIM_STAGE)))
 
 .PHONY: scan-final $(foreach level,$(VERIFY_LEVELS),scan-final-$(level))
 scan-final: $(foreach level,$(VERIFY_LEVELS),scan-final-$(level))
@@ -116,7 +120,7 @@ $(foreach level,$(VERIFY_LEVELS),reset-x-synth-$(level)): reset-x-synth-%: build
 
 # The same on the final netlists, with the scan chains, clock trees and
 # repair buffers of every level; the top takes its partitions' final netlists.
-reset_x_final_netlists = $(foreach block,$($(1)_PARTITIONS) $(1),build/$(block)/eco/6_final.v)
+reset_x_final_netlists = $(foreach block,$($(1)_PARTITIONS) $(1),$(call final_dir,$(block))/6_final.v)
 
 $(foreach level,$(VERIFY_LEVELS),reset-x-final-$(level)): reset-x-final-%: build/%/eco.done $(VERIFY_CELLS)/done
 	rm -rf $(call reset_x_dir,$*)/final && mkdir -p $(call reset_x_dir,$*)/final

@@ -26,16 +26,15 @@ gds   = "build/mmc_top_fail_count/eco/6_final.gds"
 [frozen]
 start  = "build/mmc_top/eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fillers carry no logic or wire; they are taken out before the new cells are placed and laid again in the gaps that are left"
 
 # ---------------------------------------------------------------- ECO goals
-# Planned from the ECO script: 29 new cells (8 inverters and 10 gates of the
-# count decode, one OR for the pending flag, four cells of the read select and
-# six result multiplexers), with room for three repair buffers. No start cell
-# moves. Rerouted nets: the 29 new ones, 16 free-map outputs, five state,
-# select and error outputs that gain loads, and the six old result inputs,
-# 56 in all, with room for neighbours that the detailed router moves.
+# Planned from the ECO script before its first run: 29 new cells (8
+# inverters and 10 gates of the count decode, one OR for the pending flag,
+# four cells of the read select and six result multiplexers), with room for
+# three repair buffers. No start cell moves. Rerouted nets: the 29 new ones,
+# 16 free-map outputs, five state, select and error outputs that gain loads,
+# and the six old result inputs, 56 in all, with room for neighbours that the
+# detailed router moves.
 [[goal]]
 figure = "cells_added"
 max = 32

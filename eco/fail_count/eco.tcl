@@ -10,10 +10,11 @@ set db [ord::get_db]
 # Objects of the change
 # ============================================================================
 
-# Registers by their RTL name, without the mapping suffix after '$'
+# Registers by their RTL name, without the mapping suffix after '$'; the
+# database escapes the brackets of bit indices.
 set registers [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^(u_regs\.(state|select|access_error|rdata)|u_stripe_seq\.u_fail_queue\.free_map)(\[\d+\])?\$} $name]} {
     dict set registers [lindex [split $name {$}] 0] $inst
   }
@@ -72,12 +73,12 @@ global_route -start_incremental
 # New cells
 # ============================================================================
 
-# Each new cell drives a new net of its own name. Inputs are pin and net
-# pairs.
+# Each new cell drives a new net of its name with _out added. Inputs are pin
+# and net pairs.
 set new_cells {}
 proc add_cell {master name inputs} {
   set inst [odb::dbInst_create $::block [$::db findMaster ${master}_ASAP7_75t_R] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   [$inst findITerm Y] connect $net
   foreach {pin input} $inputs {
     [$inst findITerm $pin] connect $input
@@ -87,27 +88,33 @@ proc add_cell {master name inputs} {
 }
 
 # ---------------------------------------------------------------- fill level
+# free(15) also carries count bit 4 half way to the result
 for {set j 1} {$j < 16} {incr j 2} {
-  set free($j) [add_cell INVx1 fail_count_free_$j [list A $held($j)]]
+  set free($j) [add_cell [expr {$j == 15 ? "INVx3" : "INVx1"}] fail_count_free_$j [list A $held($j)]]
 }
 
-set pair0 [add_cell AO22x1 fail_count_pair0_0 [list A1 $held(0) A2 $free(1) B1 $held(2) B2 $free(3)]]
-set pair1 [add_cell AO22x1 fail_count_pair0_1 [list A1 $held(4) A2 $free(5) B1 $held(6) B2 $free(7)]]
-set pair2 [add_cell AO22x1 fail_count_pair0_2 [list A1 $held(8) A2 $free(9) B1 $held(10) B2 $free(11)]]
-set pair3 [add_cell AO22x1 fail_count_pair0_3 [list A1 $held(12) A2 $free(13) B1 $held(14) B2 $free(15)]]
-set count(0) [add_cell OR4x1 fail_count_0 [list A $pair0 B $pair1 C $pair2 D $pair3]]
+set pair0 [add_cell AO22x2 fail_count_pair0_0 [list A1 $held(0) A2 $free(1) B1 $held(2) B2 $free(3)]]
+set pair1 [add_cell AO22x2 fail_count_pair0_1 [list A1 $held(4) A2 $free(5) B1 $held(6) B2 $free(7)]]
+set pair2 [add_cell AO22x2 fail_count_pair0_2 [list A1 $held(8) A2 $free(9) B1 $held(10) B2 $free(11)]]
+set pair3 [add_cell AO22x2 fail_count_pair0_3 [list A1 $held(12) A2 $free(13) B1 $held(14) B2 $free(15)]]
+set count(0) [add_cell OR4x2 fail_count_0 [list A $pair0 B $pair1 C $pair2 D $pair3]]
 
-set quad0 [add_cell AO22x1 fail_count_pair1_0 [list A1 $held(1) A2 $free(3) B1 $held(5) B2 $free(7)]]
-set quad1 [add_cell AO22x1 fail_count_pair1_1 [list A1 $held(9) A2 $free(11) B1 $held(13) B2 $free(15)]]
+set quad0 [add_cell AO22x2 fail_count_pair1_0 [list A1 $held(1) A2 $free(3) B1 $held(5) B2 $free(7)]]
+set quad1 [add_cell AO22x2 fail_count_pair1_1 [list A1 $held(9) A2 $free(11) B1 $held(13) B2 $free(15)]]
 set count(1) [add_cell OR2x2 fail_count_1 [list A $quad0 B $quad1]]
 
-set count(2) [add_cell AO22x1 fail_count_2 [list A1 $held(3) A2 $free(7) B1 $held(11) B2 $free(15)]]
-set count(3) [add_cell AND2x2 fail_count_3 [list A $held(7) B $free(15)]]
-set count(4) $held(15)
+set terms2 [add_cell AO22x2 fail_count_2_terms [list A1 $held(3) A2 $free(7) B1 $held(11) B2 $free(15)]]
+set terms3 [add_cell AND2x4 fail_count_3_terms [list A $held(7) B $free(15)]]
+set decode_cells $new_cells
 
-set pending [add_cell OR5x1 fail_count_pending [list A $count(0) B $count(1) C $count(2) D $count(3) E $count(4)]]
+# Bits 2 to 4 take a repeater half way, bits 0 and 1 their last gate
+set count(2) [add_cell BUFx4 fail_count_2 [list A $terms2]]
+set count(3) [add_cell BUFx4 fail_count_3 [list A $terms3]]
+set count(4) [add_cell INVx4 fail_count_4 [list A $free(15)]]
 
 # ---------------------------------------------------------------- STATUS read
+set pending [add_cell OR5x1 fail_count_pending [list A $count(0) B $count(1) C $count(2) D $count(3) E $count(4)]]
+
 # A STATUS read is taken in ST_EXECUTE (state 2) with select[5] and no
 # access error; the result register's old input stays for every other case.
 set execute_a [add_cell AND3x1 fail_count_execute_a [list A $state2_n B $state0_n C $error_n]]
@@ -140,36 +147,42 @@ global_connect
 # Placement of the new cells alone
 # ============================================================================
 
-# Each new cell starts at the centre of the cells on its nets, and the
-# detailed placer moves it to the nearest free sites while every start cell
-# stays locked.
-proc neighbours_centre {inst} {
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} { continue }
-      lassign [$cell getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {$xs eq {}} { return {} }
+# The count is decoded beside the free map, and the read select and the
+# result multiplexers sit beside the result register, so that only the five
+# count bits cross between them, each from a cell of twice the drive or more.
+# The detailed placer then moves each new cell to the nearest free sites
+# while every start cell stays locked.
+proc centre {insts} {
+  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
   return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
                [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
-# Cells driven only by other new cells follow once those have a place
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $new_cells {
-    set centre [neighbours_centre $inst]
-    if {$centre ne {}} {
-      $inst setLocation {*}$centre
-      $inst setPlacementStatus PLACED
-    }
+proc place_at {inst location} {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+set free_map_cells [lmap j [lsort -integer [array names held]] { register "u_stripe_seq.u_fail_queue.free_map\[$j\]" }]
+set result_cells [lmap bit {5 8 9 10 11 12} { register "u_regs.rdata\[$bit\]" }]
+lassign [centre $free_map_cells] free_x free_y
+lassign [centre $result_cells] result_x result_y
+set midway [list [expr {($free_x + $result_x) / 2}] [expr {($free_y + $result_y) / 2}]]
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {$name in {fail_count_0 fail_count_1 fail_count_2 fail_count_3 fail_count_4}} {
+    place_at $inst $midway
+  } elseif {[lsearch -exact $decode_cells $inst] >= 0} {
+    place_at $inst [list $free_x $free_y]
+  } elseif {$name eq "fail_count_execute_a"} {
+    place_at $inst [centre [list [register {u_regs.state[2]}] [register {u_regs.state[0]}] [register u_regs.access_error]]]
+  } elseif {$name eq "fail_count_execute_b"} {
+    place_at $inst [centre [list [register {u_regs.state[1]}] [register {u_regs.select[5]}]]]
+  } elseif {[regexp {^fail_count_rdata_(\d+)$} $name -> bit]} {
+    place_at $inst [centre [list [register "u_regs.rdata\[$bit\]"]]]
+  } else {
+    place_at $inst [list $result_x $result_y]
   }
 }
 

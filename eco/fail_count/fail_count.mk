@@ -106,3 +106,45 @@ $(FC_BUILD)/eco.done: $(FC_BUILD)/eco.inputs
 	@grep "^FIGURE\|^CLOCK\|^CHECK" $(FC_BUILD)/eco/report.log
 	@! grep "^CHECK .* FAIL" $(FC_BUILD)/eco/report.log
 	touch $@
+
+# ============================================================================
+# Project scripts on the ECO's top
+# ============================================================================
+
+# The flat timing, scan, BIST and reset runs of release 1.0 take the ECO's
+# database in place of the top's, with outputs of their own. The partitions'
+# macro-pin and SRAM via checks are those of release 1.0.
+FC_SCRIPT_VARS := FINAL_DIR_mmc_top=$(FC_BUILD)/eco TIMING_BUILD=$(FC_BUILD)/ftiming VERIFY_OUT=$(FC_BUILD)/verify
+FC_SCRIPTS     := fail-count-flat-timing fail-count-scan-final fail-count-bist-final fail-count-reset-x-final \
+                  fail-count-check-final
+
+.PHONY: $(FC_SCRIPTS)
+fail-count-flat-timing: $(FC_BUILD)/eco.done
+	$(MAKE) --no-print-directory flat-timing $(FC_SCRIPT_VARS)
+
+fail-count-scan-final: $(FC_BUILD)/eco.done
+	$(MAKE) --no-print-directory scan-final-mmc_top $(FC_SCRIPT_VARS)
+
+fail-count-bist-final: $(FC_BUILD)/eco.done
+	$(MAKE) --no-print-directory bist-final-mmc_top $(FC_SCRIPT_VARS)
+
+fail-count-reset-x-final: $(FC_BUILD)/eco.done
+	$(MAKE) --no-print-directory reset-x-final-mmc_top $(FC_SCRIPT_VARS)
+
+fail-count-check-final: $(FC_BUILD)/eco.done
+	$(FLOW_PYTHON) flow/check_floorplan.py mmc_top --build build --def $(FC_BUILD)/eco/6_final.def
+
+# ============================================================================
+# Release 1.1 views
+# ============================================================================
+
+# The top's views come from the ECO's database, beside copies of the
+# partitions' views of release 1.0, and are read back as at release 1.0.
+FC_HANDOFF := build/handoff-1.1
+
+.PHONY: handoff-fail-count
+handoff-fail-count: $(FC_BUILD)/eco.done $(foreach block,$(mmc_top_PARTITIONS),build/$(block)/handoff.done)
+	rm -rf $(FC_HANDOFF) && mkdir -p $(FC_HANDOFF)
+	cp -r $(foreach block,$(mmc_top_PARTITIONS),$(HANDOFF_OUT)/$(block)) $(FC_HANDOFF)/
+	$(MAKE) --no-print-directory handoff-mmc_top HANDOFF_OUT=$(FC_HANDOFF) FINAL_DIR_mmc_top=$(FC_BUILD)/eco
+	@cat $(foreach level,$(FLOW_LEVELS),build/$(level)/handoff/summary.txt)

@@ -25,8 +25,8 @@ foreach {mode sdc} $::env(ECO_MODES) {
 # Result register bits 5 and 12:8, found by name
 set endpoints {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_regs\.rdata\[(5|8|9|10|11|12)\]\$} [$inst getName]]} {
-    lappend endpoints [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/D]
+  if {[regexp {^u_regs\.rdata\[(5|8|9|10|11|12)\]\$} [string map {\\ {}} [$inst getName]]]} {
+    lappend endpoints [get_pins [$inst getName]/D]
   }
 }
 if {[llength $endpoints] != 6} {

@@ -75,6 +75,24 @@
      read_word[REG_EVENTS]        = {24'd0, events};
      read_word[REG_IRQ_ENABLE]    = {24'd0, irq_enable};
      read_word[REG_FAIL_QUEUE]    = fail_head;
+@@ -344,11 +345,17 @@
+     read_word[REG_BIST_CYCLES]   = {16'd0, bist_cycles};
+   end
+ 
++  // FAIL_PENDING stands alone in bit 5 of a STATUS read, so that bit can be
++  // chosen in front of the result register without the other registers'
++  // terms, which select being one-hot makes 0 anyway.
+   always_comb begin
+     read_data = '0;
+     for (int index = 0; index < REGISTERS; index++) begin
+       read_data = read_data | (select[index] ? read_word[index] : 32'd0);
+     end
++    if (select[REG_STATUS]) begin
++      read_data[5] = status[5];
++    end
+   end
+ 
+   // The result is held without reset, because the APB side may sample it
 --- a/rtl/mmc_stripe_seq.sv
 +++ b/rtl/mmc_stripe_seq.sv
 @@ -26,6 +26,7 @@

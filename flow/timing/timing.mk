@@ -32,9 +32,9 @@ TIMING_SKEW_PS      := 100
 # targets build the levels; these time what its last run left, so that a
 # stage whose own checks failed can still be timed.
 TIMING_STAGE ?=
-timing_stage    = $(or $(TIMING_STAGE),$(if $(wildcard build/$(1)/eco/6_final.spef),final,place))
-timing_netlist  = build/$(1)/$(if $(filter final,$(2)),eco/6_final.v,place/3_place.v)
-timing_spef     = $(if $(filter final,$(2)),build/$(1)/eco/6_final.spef,$(TIMING_BUILD)/$(1)/3_place.spef)
+timing_stage    = $(or $(TIMING_STAGE),$(if $(wildcard $(call final_dir,$(1))/6_final.spef),final,place))
+timing_netlist  = $(if $(filter final,$(2)),$(call final_dir,$(1))/6_final.v,build/$(1)/place/3_place.v)
+timing_spef     = $(if $(filter final,$(2)),$(call final_dir,$(1))/6_final.spef,$(TIMING_BUILD)/$(1)/3_place.spef)
 timing_clocks   = $(if $(filter final,$(1)),propagated,ideal)
 timing_inputs   = $(call timing_netlist,$(1),$(2)) $(call timing_spef,$(1),$(2))
 
