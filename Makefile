@@ -36,12 +36,15 @@ check-placed:
 	$(MAKE) --no-print-directory -j 1 check-layout check-early
 	$(MAKE) --no-print-directory -j 1 scan-shift SCAN_STAGE=place
 
-# lock, design description, bench runs and their coverage of each level
-check-function:
+# lock, design description, bench runs and their coverage of each level,
+# and lock, design and bench of the release 1.1 ECO on its patched copies
+check-function: fail-count-sources
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$level.function || exit 1; \
 	done
+	$(SIGNOFF) run signoff/mmc_top_fail_count.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(CHECK_OUT)/mmc_top_fail_count.function
 
 # mutants drawn over each level's RTL and caught by its bench
 check-mutants:
