@@ -14,7 +14,10 @@ active-low resets. The ports and registers are specified in
 Measured figures come from the final databases of release 1.0 (commit
 ``33bb48e``, record ``release_1_0``). Each stands once in this document, with
 the run record in ``runs/`` that gives it. The block is not signed off at the
-top (section 9).
+top (section 9). Release 1.1 changes the top by an ECO that adds
+``STATUS.FAIL_COUNT`` and leaves the outline, pins, placement, clock tree and
+partitions of release 1.0 as they are (section 7.1, record
+``fail_count_eco``).
 
 1. Outline
 ==========
@@ -474,6 +477,19 @@ The SDCs in ``constraints/`` set their port delays against the register
 nearest the mean clock arrival, which a procedure of the sign-off command
 (``/opt/signoff/sdc.tcl``) finds. The hand-off SDCs are written out by the
 timer with that register named, so they read without the sign-off command.
+
+7.1 Release 1.1 views
+---------------------
+
+``make handoff-fail-count`` builds the views of release 1.1 into
+``build/handoff-1.1/``. Those of ``mmc_top`` are written from the ECO's
+database (``build/mmc_top_fail_count/eco/``) in the same way and with the
+same names as in the table above, and are read back by the same sessions.
+Those of ``mmc_chan`` and ``mmc_sched`` are copies of the release 1.0 views,
+since the ECO leaves the partitions as they are. The LEF, pins and outline of
+``mmc_top`` equal those of release 1.0, and its Liberty views have the same
+pins and arcs, since the added cells lie between internal registers. Its
+netlist, SPEF and GDS hold the 32 added cells and their wires.
 
 8. Estimates
 ============

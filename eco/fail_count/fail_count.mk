@@ -148,3 +148,18 @@ handoff-fail-count: $(FC_BUILD)/eco.done $(foreach block,$(mmc_top_PARTITIONS),b
 	cp -r $(foreach block,$(mmc_top_PARTITIONS),$(HANDOFF_OUT)/$(block)) $(FC_HANDOFF)/
 	$(MAKE) --no-print-directory handoff-mmc_top HANDOFF_OUT=$(FC_HANDOFF) FINAL_DIR_mmc_top=$(FC_BUILD)/eco
 	@cat $(foreach level,$(FLOW_LEVELS),build/$(level)/handoff/summary.txt)
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# The strip from the free map to the result register: start cells grey, the
+# registers that the ECO reads or changes blue, its own cells red
+FC_PICTURE_LEFS = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+.PHONY: picture-fail-count
+picture-fail-count: $(FC_BUILD)/eco.done
+	mkdir -p runs/pictures
+	QT_QPA_PLATFORM=offscreen $(GDS_TOOL) -z -nc -rx -r $(FC_DIR)/picture.py \
+	  -rd def=$(FC_BUILD)/eco/6_final.def -rd lefs='$(FC_PICTURE_LEFS)' -rd area='40 104 250 130.68' \
+	  -rd png=runs/pictures/mmc_top_fail_count.png -rd width=1600
