@@ -5,6 +5,7 @@
 # Views are taken from the last stage's folder, build/LEVEL/$(HANDOFF_STAGE)/
 HANDOFF_STAGE   ?= eco
 HANDOFF_OUT     := build/handoff
+HANDOFF_WORK    := build
 HANDOFF_MODES   := func bist shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPTS := $(wildcard flow/handoff/*.tcl flow/handoff/*.py)
@@ -17,7 +18,7 @@ handoff_kit_FF := BC
 
 handoff_input = $(if $(filter eco,$(HANDOFF_STAGE)),$(call final_dir,$(1)),build/$(1)/$(HANDOFF_STAGE))/6_final.$(2)
 handoff_view  = $(HANDOFF_OUT)/$(1)/$(1)$(2)
-handoff_log   = build/$(1)/handoff/$(2).log
+handoff_log   = $(HANDOFF_WORK)/$(1)/handoff/$(2).log
 
 # $(call handoff_libs,LEVEL,CORNER): cells, SRAMs and the partitions' own views
 handoff_libs = $(KIT_LIBS_$(handoff_kit_$(2))) $(foreach macro,$($(1)_MACROS),$(KIT_LIB_DIR)/$(macro).lib) \
@@ -89,18 +90,18 @@ endef
 
 # The top's views are written from the partitions' own Liberty views, and
 # its GDS already holds the partitions.
-$(foreach level,$(FLOW_LEVELS),$(eval build/$(level)/handoff.inputs: build/$(level)/$$(HANDOFF_STAGE).done \
-  $(foreach block,$($(level)_PARTITIONS),build/$(block)/handoff.done)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(HANDOFF_WORK)/$(level)/handoff.inputs: build/$(level)/$$(HANDOFF_STAGE).done \
+  $(foreach block,$($(level)_PARTITIONS),$(HANDOFF_WORK)/$(block)/handoff.done)))
 
-build/%/handoff.inputs: FORCE
+$(HANDOFF_WORK)/%/handoff.inputs: FORCE
 	@$(call stage_inputs,$(foreach ext,odb v gds spef,$(call handoff_input,$*,$(ext))) \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/$*.$(mode).sdc) signoff/$*.toml \
 	  $(HANDOFF_SCRIPTS) flow/handoff.mk flow/timing/parasitics.tcl tools/tools.mk \
 	  $(foreach block,$($*_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(block),_$(corner).lib))), \
 	  $(HANDOFF_STAGE) $(KIT_LIBS_WC) $(KIT_LIBS_TC) $(KIT_LIBS_BC),$(call handoff_view,$*,.gds))
 
-build/%/handoff.done: build/%/handoff.inputs
-	rm -rf $@ $(HANDOFF_OUT)/$* build/$*/handoff && mkdir -p $(HANDOFF_OUT)/$* build/$*/handoff
+$(HANDOFF_WORK)/%/handoff.done: $(HANDOFF_WORK)/%/handoff.inputs
+	rm -rf $@ $(HANDOFF_OUT)/$* $(HANDOFF_WORK)/$*/handoff && mkdir -p $(HANDOFF_OUT)/$* $(HANDOFF_WORK)/$*/handoff
 
 # copies of the final layout, netlist and parasitics
 	cp $(call handoff_input,$*,gds) $(call handoff_view,$*,.gds)
@@ -108,7 +109,7 @@ build/%/handoff.done: build/%/handoff.inputs
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_input,$*,spef) $(call handoff_view,$*,_$(corner).spef) &&) true
 
 # written views
-	grep -v set_driving_cell constraints/$*.func.sdc > build/$*/handoff/func_liberty.sdc
+	grep -v set_driving_cell constraints/$*.func.sdc > $(HANDOFF_WORK)/$*/handoff/func_liberty.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$*,$(corner)))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$*,$(mode)))
 
@@ -126,13 +127,13 @@ build/%/handoff.done: build/%/handoff.inputs
 	$(if $($*_PARTITIONS),,$(foreach mode,$(HANDOFF_MODES),$(call handoff_read_sdc,$*,budgets,$(mode),$(call handoff_view,$*,.$(mode).budget.sdc))))
 
 # one verdict a view
-	@$(FLOW_PYTHON) flow/handoff/summary.py --level $* --views $(HANDOFF_OUT)/$* --logs build/$*/handoff \
+	@$(FLOW_PYTHON) flow/handoff/summary.py --level $* --views $(HANDOFF_OUT)/$* --logs $(HANDOFF_WORK)/$*/handoff \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) $(if $($*_PARTITIONS),,--budgets) \
-	  > build/$*/handoff/summary.txt; status=$$?; cat build/$*/handoff/summary.txt; exit $$status
+	  > $(HANDOFF_WORK)/$*/handoff/summary.txt; status=$$?; cat $(HANDOFF_WORK)/$*/handoff/summary.txt; exit $$status
 	touch $@
 
 .PHONY: handoff $(foreach level,$(FLOW_LEVELS),handoff-$(level))
-$(foreach level,$(FLOW_LEVELS),handoff-$(level)): handoff-%: build/%/handoff.done
+$(foreach level,$(FLOW_LEVELS),handoff-$(level)): handoff-%: $(HANDOFF_WORK)/%/handoff.done
 
-handoff: $(foreach level,$(FLOW_LEVELS),build/$(level)/handoff.done)
-	@cat $(foreach level,$(FLOW_LEVELS),build/$(level)/handoff/summary.txt)
+handoff: $(foreach level,$(FLOW_LEVELS),$(HANDOFF_WORK)/$(level)/handoff.done)
+	@cat $(foreach level,$(FLOW_LEVELS),$(HANDOFF_WORK)/$(level)/handoff/summary.txt)

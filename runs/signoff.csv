@@ -40,3 +40,19 @@ mmc_top,setup_slack_ns,0.014064
 mmc_top,synth_cells,11596
 mmc_top,timed_endpoints,30268
 mmc_top,wire_length_um,353704
+mmc_top_fail_count,bench_bist_cycles,5135
+mmc_top_fail_count,bench_playback_mbps,1391
+mmc_top_fail_count,bench_record_mbps,1423
+mmc_top_fail_count,cell_area_um2,2825.69
+mmc_top_fail_count,core_area_um2,71782.6
+mmc_top_fail_count,die_area_um2,76099.7
+mmc_top_fail_count,excepted_endpoints,516
+mmc_top_fail_count,exceptions,27
+mmc_top_fail_count,hold_slack_ns,0.001804
+mmc_top_fail_count,max_delays_ns,11.111
+mmc_top_fail_count,period_ns,1.111
+mmc_top_fail_count,power_mw,171.371
+mmc_top_fail_count,setup_slack_ns,0.029769
+mmc_top_fail_count,synth_cells,11592
+mmc_top_fail_count,timed_endpoints,30268
+mmc_top_fail_count,wire_length_um,355431

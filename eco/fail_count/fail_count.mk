@@ -66,14 +66,15 @@ fc_check = ECO_ODB=$(1) ECO_SPEF=$(2) ECO_REPAIR=$(3) ECO_LABEL=$(4) ECO_OUT=$(F
   $(call layout_tcl,$(FLOW_HOOKS)/eco.tcl,$(FC_BUILD)/eco/$(4).log) \
   || { tail -20 $(FC_BUILD)/eco/$(4).log; exit 1; }
 
-# Final report, extraction and GDS of the variant, then its DEF and netlist
+# Final report, extraction and GDS of the variant, then its DEF; the netlist
+# kept is the final report's, without fillers, decaps and taps, as at 1.0
 fc_finish = $(call run_flow,mmc_top,$(call level_routed_flow,mmc_top) FLOW_VARIANT=fail_count do-6_report do-gds,$(FC_BUILD)/eco/$(1).flow.log) && \
   STAGE_ODB=$(FC_RESULTS)/6_final.odb STAGE_DEF=$(FC_BUILD)/eco/6_final.def STAGE_NETLIST=$(FC_BUILD)/eco/6_final.v \
   $(call layout_tcl,$(FLOW_HOOKS)/save.tcl,$(FC_BUILD)/eco/save.log) && \
-  cp $(FC_RESULTS)/6_final.odb $(FC_RESULTS)/6_final.spef $(FC_RESULTS)/6_final.gds $(FC_BUILD)/eco/
+  cp $(FC_RESULTS)/6_final.odb $(FC_RESULTS)/6_final.spef $(FC_RESULTS)/6_final.gds $(FC_RESULTS)/6_final.v $(FC_BUILD)/eco/
 
 $(FC_BUILD)/eco.inputs: build/mmc_top/eco.done $(FC_BUILD)/synth.done FORCE
-	@$(call stage_inputs,$(FC_START)/6_final.odb $(FC_START)/6_final.spef $(FC_DIR)/eco.tcl $(FC_DIR)/paths.tcl \
+	@$(call stage_inputs,$(FC_START)/6_final.odb $(FC_START)/6_final.spef $(FC_DIR)/eco.tcl $(FC_DIR)/paths.tcl $(FC_DIR)/fail_count.mk \
 	  $(call eco_sdcs,mmc_top) flow/mmc_top/config.mk $(FLOW_COMMON) $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/final_rc.tcl \
 	  $(FLOW_HOOKS)/route_report.tcl $(call level_routed_views,mmc_top) \
 	  $(foreach block,$(mmc_top_PARTITIONS),build/$(block)/eco/6_final.gds),$(ECO_MARGINS), \
@@ -138,16 +139,20 @@ fail-count-check-final: $(FC_BUILD)/eco.done
 # Release 1.1 views
 # ============================================================================
 
-# The top's views come from the ECO's database, beside copies of the
-# partitions' views of release 1.0, and are read back as at release 1.0.
+# The views of every level are written again into their own folders, the
+# top's from the ECO's database and the partitions' from the same databases
+# as at release 1.0, and read back as at release 1.0. make handoff builds
+# both releases' views.
 FC_HANDOFF := build/handoff-1.1
 
 .PHONY: handoff-fail-count
-handoff-fail-count: $(FC_BUILD)/eco.done $(foreach block,$(mmc_top_PARTITIONS),build/$(block)/handoff.done)
-	rm -rf $(FC_HANDOFF) && mkdir -p $(FC_HANDOFF)
-	cp -r $(foreach block,$(mmc_top_PARTITIONS),$(HANDOFF_OUT)/$(block)) $(FC_HANDOFF)/
-	$(MAKE) --no-print-directory handoff-mmc_top HANDOFF_OUT=$(FC_HANDOFF) FINAL_DIR_mmc_top=$(FC_BUILD)/eco
-	@cat $(foreach level,$(FLOW_LEVELS),build/$(level)/handoff/summary.txt)
+handoff-fail-count: $(FC_BUILD)/eco.done
+	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(FC_HANDOFF) HANDOFF_WORK=$(FC_BUILD)/handoff \
+	  FINAL_DIR_mmc_top=$(FC_BUILD)/eco
+
+ifeq ($(HANDOFF_WORK),build)
+handoff: handoff-fail-count
+endif
 
 # ============================================================================
 # Picture
