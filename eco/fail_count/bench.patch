@@ -141,7 +141,7 @@
      clear_events(32'hff);
  
      // Twenty more, with the queue drained while they arrive. Every report
-@@ -1790,6 +1865,418 @@
+@@ -1790,6 +1865,425 @@
      check_irq("remap end");
    endtask
  
@@ -370,6 +370,7 @@
 +    int          held;
 +    int          held_before;
 +    int          last_counted;
++    int          delta;
 +    bit          counted [int];
 +    bit          error;
 +    bit          abandoned;
@@ -422,9 +423,11 @@
 +
 +    // STATUS read with the last word of a page taken from 4 edges before to
 +    // 3 edges after the reference, at 0 to 12 reports held. The count is
-+    // either the old one or the new one, and it takes the group from some
-+    // edge on, which later trials use to place reads against entries.
-+    for (int delta = -4; delta < 4; delta++) begin
++    // either the old one or the new one, and it takes the group up to some
++    // edge, which later trials use to place reads against entries. Edges -1
++    // and 0 meet an empty queue.
++    for (int trial = 0; trial < 8; trial++) begin
++      delta       = (trial < 4) ? -1 - trial : trial - 4;
 +      held_before = model_held;
 +      timed_page(REG_STATUS, delta, 1'b0, seed, word, page, data);
 +      held = int'(data[12:8]);
@@ -436,13 +439,13 @@
 +        counted[delta] = 1'b0;
 +        fail($sformatf("fail_count: FAIL_COUNT %0d while a group of 4 enters at %0d held", held, held_before));
 +      end
-+      if (model_held == FAIL_ENTRIES && delta < 0) begin
++      if (model_held == FAIL_ENTRIES && trial < 4) begin
 +        reg_expect_bits(REG_EVENTS, 32'h1 << EV_FAIL_LOST, 32'h0, "fail_count: EVENTS.FAIL_LOST with 16 held");
 +        drain_to(0, "fail_count: drain within the STATUS trials");
 +      end
 +    end
 +    last_counted = -5;
-+    for (int delta = -4; delta < 4; delta++) begin
++    for (delta = -4; delta < 4; delta++) begin
 +      if (counted[delta] && last_counted == delta - 1) begin
 +        last_counted = delta;
 +      end else if (counted[delta]) begin
@@ -468,6 +471,10 @@
 +    expect_held("fail_count: full queue, group in the removal cycle of a read");
 +    timed_page(REG_FAIL_QUEUE, last_counted + 3, 1'b1, seed, word, page, data);
 +    expect_held("fail_count: full queue, group after the removal of a read");
++    timed_page(REG_STATUS, last_counted, 1'b0, seed, word, page, data);
++    if ((data & ST_FAIL_BITS) !== fail_bits(FAIL_ENTRIES)) begin
++      fail($sformatf("fail_count: STATUS %h after a group met a full queue", data));
++    end
 +
 +    // Reads that meet a group with room: the count moves once, by three
 +    drain_to(2, "fail_count: drain to two");
@@ -560,7 +567,7 @@
    // ================================================================ main
    // Each run sits in its own process, which keeps the simulators' compiled
    // processes small.
-@@ -1809,6 +2296,7 @@
+@@ -1809,6 +2303,7 @@
        "bist_fault": watchdog_cycles = 100000;
        "r1_r2_playback", "r3_session_ends", "r4_core_reset", "r5_resets",
        "r7_status_fail", "remap": watchdog_cycles = 1500000;
@@ -568,7 +575,7 @@
        default: fatal($sformatf("unknown test %s", test));
      endcase
      $display("test %s", test);
-@@ -1897,6 +2385,14 @@
+@@ -1897,6 +2392,14 @@
        run_done = 1'b1;
      end
    end
