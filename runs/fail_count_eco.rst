@@ -27,7 +27,7 @@ may drive and STATUS left at 0.
 
 The plan written into ``signoff/mmc_top_fail_count.toml`` before the first
 run was 29 cells, up to 32 with repair, no cell moved, and 56 nets rerouted,
-up to 70 with neighbours.
+up to 70 with neighbours. The goals have not changed since.
 
 2. Runs
 =======
@@ -51,6 +51,10 @@ Run  Placement and cells                               Cells  Check before repai
                                                               extraction refused 282
 5    last OR gates half way, pair gates x2             30     7 slew on bits 2 to 4       6 cells
 6    repeaters half way for bits 2 to 4                32     none                        none
+7    as 6, each cell on the free site within 10 um     32     none                        none
+     under the fewest M2 shapes
+8    as 7, counting the M2 shapes within a micron      32     none                        none
+     and one row of the site
 ===  ================================================  =====  ==========================  =====================
 
 The free map sits at x = 52 um and the result register at x = 236 um, in the
@@ -61,7 +65,19 @@ into two halves: bits 0 and 1 by their last OR gate, bits 2 and 3 by a BUFx4,
 and bit 4 by an INVx4 fed from the free map's INVx3. It needs no repair and
 is the ECO that ``make fail-count`` builds.
 
-3. Result of run 6
+Run 6 rerouted 87 nets against the 70 of the plan: the 59 nets of the new and
+rewired pins and 28 neighbours. Of those, 21 had an M2 wire within 0.4 um of
+a new cell, which the router moved aside for the new pins, and 7 lay on the
+paths of the new nets. ``eco/fail_count/sites.py`` therefore places each new
+cell on the free site (the start layout's fillers count as free) within 10 um
+of its anchor that has the fewest M2 shapes of the start layout around it,
+the search widening where no gap is wide enough. Counting the shapes over the
+cell alone (run 7) left 23 neighbours, since the wires that the new pins
+displaced ran beside the cells rather than over them. Counting those within a
+micron and one row (run 8) left 9, and 68 nets in all. Run 8 is the ECO that
+``make fail-count`` builds; its cells lie up to 15 um from their anchors.
+
+3. Result of run 8
 ==================
 
 The cells that the script adds are listed below.
@@ -77,7 +93,7 @@ STATUS read select and its complement              4      AND3x1, NOR2x1, AND2x2
 result multiplexers                                6      AO22x1 (bit 5), AO21x1
 =================================================  =====  ===============================
 
-The figures of the frozen check (run ``fc.logic2`` of the sign-off command)
+The figures of the frozen check of the sign-off command (run ``fc.logic3``)
 are listed below against the plan.
 
 ==============  ====  ===========  ============================================
@@ -87,13 +103,11 @@ cells_added     32    32           29 planned, three repeaters added in run 6
 cells_removed   0     0
 cells_resized   none  0
 cells_moved     0     0
-nets_rerouted   70    87 (missed)  59 of the new and rewired pins, 28 neighbours
+nets_rerouted   70    68           59 of the new and rewired pins, 9 neighbours
 ==============  ====  ===========  ============================================
 
-The 28 neighbours are nets whose M2 wire passed over a new cell's pin. The
-router replaced each such segment with a short M2 to M4 detour. A search of
-the start layout found no free site within 10 um of the cells' places with M2
-clear over a 0.54 um cell, so the miss stands in ``signoff/pending``.
+Each neighbour keeps its route but one M2 segment, which the router replaced
+with a short M2 to M4 detour beside a new cell's pin.
 
 Ports, pins, pin order, outline, placement and clock tree are unchanged. The
 fillers that the script takes out and lays again are not counted by the
@@ -102,20 +116,22 @@ check. Detailed routing ended with 0 violations.
 The slack at the six changed result bits, from the ECO stage's timing on the
 extracted wires (``paths.tcl``), is listed below.
 
-======================  =========  ===========
-Check                   1.0        1.1 (run 6)
-======================  =========  ===========
-setup, SS, func         +244.9 ps  +199.2 ps
-hold, SS, func          +119.5 ps  +147.5 ps
-setup, FF, func         +687.2 ps  +664.7 ps
-hold, FF, func          +48.6 ps   +61.9 ps
-======================  =========  ===========
+======================  =========  ===========  ===========
+Check                   1.0        1.1 (run 6)  1.1 (run 8)
+======================  =========  ===========  ===========
+setup, SS, func         +244.9 ps  +199.2 ps    +148.1 ps
+hold, SS, func          +119.5 ps  +147.5 ps    +183.2 ps
+setup, FF, func         +687.2 ps  +664.7 ps    +645.5 ps
+hold, FF, func          +48.6 ps   +61.9 ps     +80.1 ps
+======================  =========  ===========  ===========
 
-Over the whole top the ECO stage reads setup +43.8 ps at SS and hold +0.45 ps
-at FF, against +43.9 ps and +0.46 ps at 1.0, with no slew, capacitance or
-fanout fault. Flat timing over all levels (``make fail-count-flat-timing``)
-gives setup +41.8 ps and hold 0.0 ps at FF, insertion 492.5 ps and skew
-78.0 ps, the figures of 1.0, on 113,463 cells against 113,431.
+Over the whole top the ECO stage reads setup +43.7 ps at SS and hold +0.38 ps
+at FF after run 8, against +43.9 ps and +0.46 ps at 1.0, with no slew,
+capacitance or fanout fault. The hold figure belongs to a path that the ECO
+does not touch, whose wires the neighbours' detours moved. Flat timing over
+all levels on run 6 gave setup +41.8 ps and hold 0.0 ps at FF, insertion
+492.5 ps and skew 78.0 ps, the figures of 1.0, on 113,463 cells against
+113,431; the release record gives it on run 8.
 
 4. Equivalence
 ==============
@@ -127,7 +143,8 @@ bit 5 of a STATUS read into the OR of every selected register, so with
 patch now gives ``FAIL_PENDING`` alone in bit 5 when ``select[5]`` is 1, which
 ``select`` being one-hot makes the same in every reachable state. Equivalence
 with the resynthesized patched top and the check against its RTL then pass on
-all 4,533 registers (``fc.logic2``).
+all 4,533 registers (``fc.logic2``, and ``fc.logic3`` for equivalence on
+run 8).
 
 5. Not run here
 ===============

@@ -186,6 +186,24 @@ foreach inst $new_cells {
   }
 }
 
+# Of the free sites within 10 um of each anchor, the one under the fewest M2
+# wires of the start layout is taken, so that few neighbours are moved aside.
+set anchors [open $::env(FC_OUT)/anchors.txt w]
+foreach inst $new_cells {
+  puts $anchors "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]]"
+}
+close $anchors
+exec $::env(FC_PYTHON) $::env(FC_SITES) --def $::env(FC_START_DEF) --lefs $::env(FC_LEFS) \
+  --cells $::env(FC_OUT)/anchors.txt --radius 10 > $::env(FC_OUT)/sites.txt
+set sites [open $::env(FC_OUT)/sites.txt]
+foreach line [split [string trim [read $sites]] "\n"] {
+  lassign $line name x y orient shapes
+  set inst [$block findInst $name]
+  $inst setOrient [dict get {N R0 FS MX} $orient]
+  $inst setLocation $x $y
+}
+close $sites
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {

@@ -73,8 +73,12 @@ fc_finish = $(call run_flow,mmc_top,$(call level_routed_flow,mmc_top) FLOW_VARIA
   $(call layout_tcl,$(FLOW_HOOKS)/save.tcl,$(FC_BUILD)/eco/save.log) && \
   cp $(FC_RESULTS)/6_final.odb $(FC_RESULTS)/6_final.spef $(FC_RESULTS)/6_final.gds $(FC_RESULTS)/6_final.v $(FC_BUILD)/eco/
 
+# Sizes of every cell and tile of the start layout, for the site search
+FC_SITE_LEFS = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(foreach block,$(mmc_top_PARTITIONS),build/$(block)/views/$(block).lef)
+
 $(FC_BUILD)/eco.inputs: build/mmc_top/eco.done $(FC_BUILD)/synth.done FORCE
-	@$(call stage_inputs,$(FC_START)/6_final.odb $(FC_START)/6_final.spef $(FC_DIR)/eco.tcl $(FC_DIR)/paths.tcl $(FC_DIR)/fail_count.mk \
+	@$(call stage_inputs,$(FC_START)/6_final.odb $(FC_START)/6_final.spef $(FC_DIR)/eco.tcl $(FC_DIR)/paths.tcl $(FC_DIR)/sites.py $(FC_DIR)/fail_count.mk \
 	  $(call eco_sdcs,mmc_top) flow/mmc_top/config.mk $(FLOW_COMMON) $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/final_rc.tcl \
 	  $(FLOW_HOOKS)/route_report.tcl $(call level_routed_views,mmc_top) \
 	  $(foreach block,$(mmc_top_PARTITIONS),build/$(block)/eco/6_final.gds),$(ECO_MARGINS), \
@@ -86,7 +90,9 @@ $(FC_BUILD)/eco.done: $(FC_BUILD)/eco.inputs
 	cp -r $(call stage_objects,mmc_top) $(FC_OBJECTS)
 	$(call fc_paths,$(FC_START)/6_final.odb,$(FC_START)/6_final.spef,before)
 	FC_ODB=$(FC_START)/6_final.odb FC_RESULT=$(FC_RESULTS)/6_1_fill.odb FC_OUT=$(FC_BUILD)/eco \
-	  FC_MAX_LAYER=$(mmc_top_MAX_LAYER) $(call layout_tcl,$(FC_DIR)/eco.tcl,$(FC_BUILD)/eco/edit.log) \
+	  FC_MAX_LAYER=$(mmc_top_MAX_LAYER) FC_PYTHON=$(FLOW_PYTHON) FC_SITES=$(FC_DIR)/sites.py \
+	  FC_START_DEF=$(FC_START)/6_final.def FC_LEFS='$(FC_SITE_LEFS)' \
+	  $(call layout_tcl,$(FC_DIR)/eco.tcl,$(FC_BUILD)/eco/edit.log) \
 	  || { tail -20 $(FC_BUILD)/eco/edit.log; exit 1; }
 	for sdc in 5_route 6_1_fill 6_final; do cp $(call stage_results,mmc_top)/5_route.sdc $(FC_RESULTS)/$$sdc.sdc; done
 	$(call fc_finish,edit)
