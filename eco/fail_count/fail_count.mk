@@ -172,5 +172,5 @@ FC_PICTURE_LEFS = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 picture-fail-count: $(FC_BUILD)/eco.done
 	mkdir -p runs/pictures
 	QT_QPA_PLATFORM=offscreen $(GDS_TOOL) -z -nc -rx -r $(FC_DIR)/picture.py \
-	  -rd def=$(FC_BUILD)/eco/6_final.def -rd lefs='$(FC_PICTURE_LEFS)' -rd area='40 104 250 130.68' \
+	  -rd def=$(FC_BUILD)/eco/6_final.def -rd lefs='$(FC_PICTURE_LEFS)' -rd area='40 104 260 130.68' \
 	  -rd png=runs/pictures/mmc_top_fail_count.png -rd width=1600
