@@ -60,6 +60,11 @@ signoff 3b     mmc_chan    sign-off        +31.1 ps                0           +
 signoff 3b     mmc_sched   sign-off        +48.8 ps                0           +6.9 ps   1 track       0      SIGNOFF PASS                signoff_third
 signoff 3b     mmc_top     sign-off        +27.5 ps                0           +1.8 ps   100 tracks    2,792  SIGNOFF OPEN                signoff_third
 flat 3         all levels  flat timing     +41.8 ps                0           +0.05 ps  none          none   insertion 492.5, skew 78.0  signoff_third
+ECO 1          mmc_top     ECO, GDS        +24.9 ps (ECO)          0           +0.44 ps  none          0      29 cells, repair needed     fail_count_eco
+ECO 2 to 5     mmc_top     ECO, GDS        +43.3 to +44.9 ps       0           +0.3 to   none          0      30 cells, slew repair       fail_count_eco
+                                           (ECO)                               +0.45 ps                       (run 4 dropped)
+ECO 6          mmc_top     ECO, GDS        +43.8 ps (ECO)          0           +0.45 ps  none          0      32 cells, 87 nets           fail_count_eco
+ECO 8          mmc_top     ECO, GDS        +43.7 ps (ECO)          0           +0.38 ps  none          0      32 cells, 68 nets           fail_count_eco
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -102,4 +107,8 @@ signoff_third      the two ``make signoff`` runs of the third pass, renewed
                    record figures, the own scripts on the final layouts
 release_1_0        the release run from a clean checkout: sign-off, hand-off
                    views and the release bars
+fail_count_eco     release 1.1 ECO on the routed top: plan, eight runs, sites,
+                   frozen figures, slack at the changed bits, equivalence
+fail_count_bench   the release 1.1 bench: checks in every run, the
+                   ``fail_count`` run, its timed reads, time, mutants
 =================  ==============================================================
