@@ -147,11 +147,10 @@ global_connect
 # Placement of the new cells alone
 # ============================================================================
 
-# The count is decoded beside the free map, and the read select and the
-# result multiplexers sit beside the result register, so that only the five
-# count bits cross between them, each from a cell of twice the drive or more.
-# The detailed placer then moves each new cell to the nearest free sites
-# while every start cell stays locked.
+# Anchors: the count is decoded beside the free map, and the read select and
+# the result multiplexers sit beside the result register, so that only the
+# five count bits cross between them, each from a cell of twice the drive or
+# more.
 proc centre {insts} {
   set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
   set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
@@ -186,8 +185,10 @@ foreach inst $new_cells {
   }
 }
 
-# Of the free sites within 10 um of each anchor, the one under the fewest M2
-# wires of the start layout is taken, so that few neighbours are moved aside.
+# Of the free sites within 10 um of each anchor, the one with the fewest M2
+# wires of the start layout around it is taken, so that the router moves few
+# neighbours aside. The detailed placer, with every start cell locked, then
+# only checks the new cells' sites.
 set anchors [open $::env(FC_OUT)/anchors.txt w]
 foreach inst $new_cells {
   puts $anchors "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]]"
