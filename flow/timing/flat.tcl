@@ -92,8 +92,8 @@ proc failing {delay} {
 }
 
 foreach {check delay} {setup max hold min} {
-  result ${check}_wns [format %.1f [worst_slack -$delay]]
-  result ${check}_tns [format %.1f [total_negative_slack -$delay]]
+  result ${check}_wns [format %.2f [worst_slack -$delay]]
+  result ${check}_tns [format %.2f [total_negative_slack -$delay]]
   result ${check}_failing [failing $delay]
   report_checks -path_delay $delay -group_path_count $paths -endpoint_path_count 1 -format end \
     > $out/${check}_ends.rpt
@@ -119,7 +119,7 @@ foreach {check delay} {setup max hold min} {
   foreach end $ends {
     if {[get_property $end slack] < 0} { incr late_ends }
   }
-  result crossing_${check}_wns [format %.1f [get_property [lindex $ends 0] slack]]
+  result crossing_${check}_wns [format %.2f [get_property [lindex $ends 0] slack]]
   result crossing_${check}_endpoints [llength $ends]
   result crossing_${check}_failing $late_ends
   report_checks -through $boundary -path_delay $delay -group_path_count $paths -endpoint_path_count 1 \

@@ -88,6 +88,10 @@ def main():
         for key in ("setup_wns", "hold_wns", "crossing_setup_wns", "crossing_hold_wns"):
             if float(values[key]) < 0:
                 misses.append(f"{name}: {key.replace('_', ' ')} {values[key]} ps")
+        # A slack of a few hundredths of a ps rounds to -0.00, so the count decides too
+        for key in ("setup_failing", "hold_failing", "crossing_setup_failing", "crossing_hold_failing"):
+            if int(values[key]) > 0:
+                misses.append(f"{name}: {values[key]} endpoints {key.replace('_failing', '').replace('_', ' ')}")
         for key in ("crossing_setup_endpoints", "crossing_hold_endpoints"):
             if int(values[key]) == 0:
                 faults.append(f"{name}: no path between levels")
