@@ -66,6 +66,29 @@ fc_check = ECO_ODB=$(1) ECO_SPEF=$(2) ECO_REPAIR=$(3) ECO_LABEL=$(4) ECO_OUT=$(F
   $(call layout_tcl,$(FLOW_HOOKS)/eco.tcl,$(FC_BUILD)/eco/$(4).log) \
   || { tail -20 $(FC_BUILD)/eco/$(4).log; exit 1; }
 
+# Flat timing of the edited top with its partitions. The top alone times
+# the stream inputs from one of its own registers, and flat timing from one
+# inside a partition (the SDC takes the register nearest the mean arrival),
+# so a short path of the top can pass alone and fail flat. Each top
+# endpoint that flat timing reads under 1 ps of hold at FF is then taken to
+# the hold repair.
+FC_FLAT_HOLD_MARGIN := 1.0
+FC_FLAT := $(FC_BUILD)/eco/flat
+
+define fc_flat
+	-$(MAKE) --no-print-directory flat-timing FINAL_DIR_mmc_top=$(FC_BUILD)/eco TIMING_BUILD=$(FC_FLAT) \
+	  > $(FC_BUILD)/eco/flat.log 2>&1
+	grep -h "^FLAT_TIMING" $(FC_FLAT)/flat/summary.rpt
+	awk '($$NF == "(VIOLATED)" || $$NF == "(MET)") && split($$1, part, "/") == 2 && $$(NF-1) + 0 < $(FC_FLAT_HOLD_MARGIN) \
+	  { print $$1 }' $(FC_FLAT)/flat/FF.*/hold_ends.rpt | sort -u > $(FC_BUILD)/eco/hold_endpoints.txt
+endef
+
+fc_hold = HOLD_ODB=$(FC_BUILD)/eco/6_final.odb HOLD_SPEF=$(FC_BUILD)/eco/6_final.spef \
+  HOLD_RESULT=$(FC_RESULTS)/6_1_fill.odb HOLD_ENDPOINTS="$$(cat $(FC_BUILD)/eco/hold_endpoints.txt)" $(ECO_MARGINS) \
+  ECO_LIBS_WC='$(fc_libs_wc)' ECO_LIBS_BC='$(fc_libs_bc)' ECO_MODES='$(fc_modes)' PLATFORM_DIR=$(KIT_DIR) \
+  $(call layout_tcl,$(FC_DIR)/hold.tcl,$(FC_BUILD)/eco/hold.log) \
+  || { tail -20 $(FC_BUILD)/eco/hold.log; exit 1; }
+
 # Final report, extraction and GDS of the variant, then its DEF; the netlist
 # kept is the final report's, without fillers, decaps and taps, as at 1.0
 fc_finish = $(call run_flow,mmc_top,$(call level_routed_flow,mmc_top) FLOW_VARIANT=fail_count do-6_report do-gds,$(FC_BUILD)/eco/$(1).flow.log) && \
@@ -78,7 +101,7 @@ FC_SITE_LEFS = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(foreach block,$(mmc_top_PARTITIONS),build/$(block)/views/$(block).lef)
 
 $(FC_BUILD)/eco.inputs: build/mmc_top/eco.done $(FC_BUILD)/synth.done FORCE
-	@$(call stage_inputs,$(FC_START)/6_final.odb $(FC_START)/6_final.spef $(FC_DIR)/eco.tcl $(FC_DIR)/paths.tcl $(FC_DIR)/sites.py $(FC_DIR)/fail_count.mk \
+	@$(call stage_inputs,$(FC_START)/6_final.odb $(FC_START)/6_final.spef $(FC_DIR)/eco.tcl $(FC_DIR)/paths.tcl $(FC_DIR)/sites.py $(FC_DIR)/hold.tcl $(FC_DIR)/fail_count.mk \
 	  $(call eco_sdcs,mmc_top) flow/mmc_top/config.mk $(FLOW_COMMON) $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/final_rc.tcl \
 	  $(FLOW_HOOKS)/route_report.tcl $(call level_routed_views,mmc_top) \
 	  $(foreach block,$(mmc_top_PARTITIONS),build/$(block)/eco/6_final.gds),$(ECO_MARGINS), \
@@ -98,6 +121,9 @@ $(FC_BUILD)/eco.done: $(FC_BUILD)/eco.inputs
 	$(call fc_finish,edit)
 	$(call fc_check,$(FC_BUILD)/eco/6_final.odb,$(FC_BUILD)/eco/6_final.spef,1,check)
 	if ! grep -q "^ECO repair none (0 failures)" $(FC_BUILD)/eco/check.log; then $(call fc_finish,repair); fi
+	$(fc_flat)
+	$(fc_hold)
+	if ! grep -q "^HOLD result 0 swaps" $(FC_BUILD)/eco/hold.log; then $(call fc_finish,hold); fi
 	$(call fc_check,$(FC_BUILD)/eco/6_final.odb,$(FC_BUILD)/eco/6_final.spef,0,after)
 	$(call fc_paths,$(FC_BUILD)/eco/6_final.odb,$(FC_BUILD)/eco/6_final.spef,after)
 	REPORT_ODB=$(FC_BUILD)/eco/6_final.odb REPORT_SDC=constraints/mmc_top.flow.sdc \
@@ -109,6 +135,7 @@ $(FC_BUILD)/eco.done: $(FC_BUILD)/eco.inputs
 	  || { tail -20 $(FC_BUILD)/eco/report.log; exit 1; }
 	@grep -h "^ECO-FC added\|^ECO-FC fillers\|^ECO-FC moved" $(FC_BUILD)/eco/edit.log
 	@grep -h "^ECO\b" $(FC_BUILD)/eco/check.log $(FC_BUILD)/eco/after.log
+	@grep -h "^HOLD" $(FC_BUILD)/eco/hold.log
 	@grep -h "^PATHS" $(FC_BUILD)/eco/before.paths.log $(FC_BUILD)/eco/after.paths.log
 	@grep "^FIGURE\|^CLOCK\|^CHECK" $(FC_BUILD)/eco/report.log
 	@! grep "^CHECK .* FAIL" $(FC_BUILD)/eco/report.log
