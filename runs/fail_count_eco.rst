@@ -101,7 +101,7 @@ Figure          Plan  Reached      Note
 ==============  ====  ===========  ============================================
 cells_added     32    32           29 planned, three repeaters added in run 6
 cells_removed   0     0
-cells_resized   none  0
+cells_resized   none  1            the hold swap of section 4
 cells_moved     0     0
 nets_rerouted   70    68           59 of the new and rewired pins, 9 neighbours
 ==============  ====  ===========  ============================================
@@ -127,13 +127,43 @@ hold, FF, func          +48.6 ps   +61.9 ps     +80.1 ps
 
 Over the whole top the ECO stage reads setup +43.7 ps at SS and hold +0.38 ps
 at FF after run 8, against +43.9 ps and +0.46 ps at 1.0, with no slew,
-capacitance or fanout fault. The hold figure belongs to a path that the ECO
-does not touch, whose wires the neighbours' detours moved. Flat timing over
-all levels on run 6 gave setup +41.8 ps and hold 0.0 ps at FF, insertion
-492.5 ps and skew 78.0 ps, the figures of 1.0, on 113,463 cells against
-113,431; the release record gives it on run 8.
+capacitance or fanout fault. The hold figure belongs to a scan path from one
+flip-flop to the next that the ECO does not touch, whose wires the
+neighbours' detours moved.
 
-4. Equivalence
+4. Flat timing and hold
+=======================
+
+Flat timing over all levels on run 8 read a hold slack of -0.04 ps at FF at
+``u_distributor.take_pos[10]``, from the input ``s_axis_tvalid`` (+0.05 ps
+at release 1.0), which the ECO stage had not seen. The input's delay counts
+from the register nearest the mean clock arrival, which flat timing finds
+inside a partition, 6.3 ps earlier than the top's own register that the top
+alone counts from. The path's wires lie near the new cells, and it lost
+0.09 ps. The flat summary printed the slack as -0.0 and passed it; it now
+prints slack to 0.01 ps and fails on any failing endpoint (commit
+``033d928``), and it failed on this run.
+
+``make fail-count`` now runs flat timing after the edit and takes every
+endpoint of the top under 1 ps of flat hold at FF to ``hold.tcl``. That
+script swaps the LVT cell nearest the endpoint on its shortest path to its
+RVT twin, which has the same footprint and pins, so nothing moves and no
+wire changes, and undoes a swap that costs setup slack. Its lines are
+listed below.
+
+::
+
+    HOLD swap   _12779_  AND2x2_ASAP7_75t_L -> AND2x2_ASAP7_75t_R for u_distributor.take_pos[10]$_SDFFE_PP0P_/D
+                (top alone 6.27 ps, now 10.50 ps)
+    HOLD left   u_stripe_seq.complete_q[20]$_SDFF_PP0_/SI (top alone 0.38 ps): no cell to swap
+    HOLD result 1 swaps, hold 0.38 ps at FF, setup 43.74 ps at SS
+
+The endpoint that is left is a scan path from one flip-flop to the next,
+which reads +0.38 ps alone and flat. Flat timing then passes in every mode at
+SS and FF: setup +41.83 ps, hold +0.38 ps at FF, insertion 492.5 ps and skew
+78.0 ps, on 113,463 cells against 113,431 at 1.0.
+
+5. Equivalence
 ==============
 
 The sign-off command's equivalence check compares the next state of every
@@ -146,7 +176,7 @@ with the resynthesized patched top and the check against its RTL then pass on
 all 4,533 registers (``fc.logic2``, and ``fc.logic3`` for equivalence on
 run 8).
 
-5. Not run here
+6. Not run here
 ===============
 
 The whole sign-off of the ECO's top and the release run are in the release

@@ -65,6 +65,8 @@ ECO 2 to 5     mmc_top     ECO, GDS        +43.3 to +44.9 ps       0           +
                                            (ECO)                               +0.45 ps                       (run 4 dropped)
 ECO 6          mmc_top     ECO, GDS        +43.8 ps (ECO)          0           +0.45 ps  none          0      32 cells, 87 nets           fail_count_eco
 ECO 8          mmc_top     ECO, GDS        +43.7 ps (ECO)          0           +0.38 ps  none          0      32 cells, 68 nets           fail_count_eco
+ECO 8 flat     all levels  flat timing     +41.83 ps               0           -0.04 ps  none          none   one top hold endpoint       fail_count_eco
+ECO 8 swap     all levels  flat timing     +41.83 ps               0           +0.38 ps  none          none   one LVT to RVT swap         fail_count_eco
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
