@@ -324,7 +324,9 @@ refilled long before its status returns. The session goes on, and playback
 marks that page's sectors with ``m_axis_tuser``. A failed erase is reported
 before any program reaches the block, so firmware can remap the block first.
 A read that the core takes in the same cycle as a new report still returns the
-older head, and the new report stays in the queue.
+older head, and the new report stays in the queue if an entry is free in that
+cycle. The read removes its report only in the next cycle, so a report that
+meets the read of a full queue is lost.
 
 2.6.1 Fill level (release 1.1)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -500,7 +502,7 @@ core sets in the same cycle
 APB writes a busy time while a die        the running timer keeps its value; the next
 is busy                                   operation uses the new one
 APB reads ``FAIL_QUEUE`` while a report   the older head is returned and removed; the new
-enters it                                 report stays
+enters it                                 report stays if an entry is free (section 2.6)
 APB reads ``STATUS`` while reports enter  as section 2.6.1 lists (release 1.1)
 or leave ``FAIL_QUEUE``
 APB writes ``TABLE_DATA`` while a stripe  lookups come first; whether a command that enters

@@ -120,8 +120,9 @@ The checks that CI runs are one command:
 
 It runs the reference model's tests, the four-state reset check and the
 memory BIST on the RTL, `signoff run --only lock,design,bench,coverage` and
-`--only mutants` at every level, the placement of every level with its
-checks, the equivalence proof of the channel's placed netlist against its
+`--only mutants` at every level, `--only lock,design,bench` on the release
+1.1 configuration with its patched copies, the placement of every level with
+its checks, the equivalence proof of the channel's placed netlist against its
 RTL, `signoff run --early` on every placed level, and the scan shift through
 every chain.
 
@@ -129,15 +130,17 @@ The sign-off of the design is one command outside CI:
 
     make signoff
 
-It builds every level to GDS through its ECO stage, runs the `signoff`
-command on each level alone, the partitions first, then the project's own
-scripts on the final layouts: flat timing, the macro-pin report, the scan
-shift and the memory BIST on the final netlists, the four-state reset check,
-the floorplan and scan-target check and the SRAM via check. It prints one
-summary line per level and per script, and fails if any failed. On a clean
-checkout it took about an hour. `make handoff` then writes the hand-off views
-of every level into `build/handoff/` and reads each back
-([doc/integration.rst](doc/integration.rst), section 7).
+It builds every level to GDS through its ECO stage and then the release 1.1
+ECO of the top, runs the `signoff` command on each level alone, the
+partitions first, and on the ECO's configuration, then the project's own
+scripts on the final layouts of both releases: flat timing, the macro-pin
+report, the scan shift and the memory BIST on the final netlists, the
+four-state reset check, the floorplan and scan-target check and the SRAM via
+check. It prints one summary line per configuration and per script, and
+fails if any failed. `make handoff` then writes the hand-off views of every
+level into `build/handoff/` (release 1.0) and `build/handoff-1.1/` (release
+1.1) and reads each back ([doc/integration.rst](doc/integration.rst),
+section 7).
 
 Single steps are targets of their own: `make final-LEVEL` (through the ECO
 stage), `make flat-timing`, `make macro-pins-mmc_chan macro-pins-mmc_sched`,
@@ -146,7 +149,12 @@ stage), `make flat-timing`, `make macro-pins-mmc_chan macro-pins-mmc_sched`,
 the top's drc item in `signoff/pending`), `make added-cells` (the top's cells
 by purpose), `make ir-sources` (the top's supply sources), `make model` (the
 two protocol models, about 2.5 minutes) and `make pictures pictures-final`
-(`make picture-readme` draws the picture above).
+(`make picture-readme` draws the picture above). For release 1.1: `make
+fail-count-sources` (the patched copies), `make fail-count` (the reference
+synthesis and the ECO), `make handoff-fail-count`, `make picture-fail-count`
+and `make fail-count-flat-timing`, `fail-count-scan-final`,
+`fail-count-bist-final`, `fail-count-reset-x-final` and
+`fail-count-check-final`.
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS is signed off, and open items stand in `signoff/pending`. It also needs
@@ -164,6 +172,7 @@ committed.
 | `model/` | reference model in Python and the protocol models |
 | `constraints/` | SDC of every level and mode |
 | `flow/` | floorplan generator, layout hooks and make rules |
+| `eco/` | the release 1.1 ECO: RTL and bench patches, ECO scripts and make rules |
 | `signoff/` | sign-off configurations, the specification's limits and open items |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | run table, run records and layout pictures |
