@@ -513,7 +513,10 @@ estimates.
 9. Open items
 =============
 
-The items below are open at release 1.0.
+The items below are open at release 1.0, and at release 1.1, whose top
+carries the same ``tool:`` row (2,792 markers, record ``release_1_1``) and
+whose thinnest flat figure is a hold slack of +0.38 ps at FF on a scan path
+of the top.
 
 * The top is not signed off. Its whole sign-off run passes every check but
   ``drc``, on 2,792 markers of rule M4.W.3 that all lie on the SRAMs' M4

@@ -112,6 +112,52 @@ Open items, with their figures:
   ([doc/integration.rst](doc/integration.rst), section 8).
 
 
+## Release 1.1
+
+Release 1.1 is commit 59d9182. It adds `STATUS.FAIL_COUNT` (bits 12:8), the
+number of reports held in `FAIL_QUEUE`, and makes `STATUS.FAIL_PENDING`
+follow it in every read ([doc/interface.rst](doc/interface.rst), sections
+2.5 and 2.6.1). The change is an ECO on the routed top of release 1.0, whose
+sources, scripts and databases stay as they are: the RTL and bench changes
+are patches in `eco/fail_count/`, applied to copies under `build/`, and
+`eco/fail_count/eco.tcl` adds 32 cells to the routed top, decoding the count
+from the queue's free map with no new register, places them on free sites
+without moving any cell, routes only the changed nets and lays the fillers
+again. One LVT to RVT swap then mends a hold path that flat timing found
+0.04 ps short (records `fail_count_eco` and `fail_count_bench`). From a clean
+checkout with an empty `build/`, `make signoff`, `make handoff` and
+`signoff run --release` on the ECO's configuration ran once (record
+`release_1_1`).
+
+Signed off: nothing new. The partitions keep the sign-off of release 1.0,
+and `make signoff` gave them SIGNOFF PASS again.
+
+Not signed off: the top of release 1.1. Its configuration,
+`signoff/mmc_top_fail_count.toml`, is OPEN in `make signoff` on the drc
+`tool:` row alone (the same 2,792 markers of rule M4.W.3 on the partitions'
+SRAM supply stripes as at release 1.0), and passes the frozen, equivalence,
+bench, mutants and timing checks and its goals: 32 cells added against 32
+planned, 0 moved, 68 nets rerouted against 70. @RELEASE_BARS@ Every
+project script passes on the ECO's top: flat timing (setup +41.83 ps, hold
++0.38 ps at FF, insertion 492.5 ps, skew 78.0 ps), the scan shift, the BIST
+on all 24 macros, the four-state reset check and the floorplan check.
+`make handoff` wrote and read back the release 1.1 views in
+`build/handoff-1.1/`, all passing.
+
+The figures of the release 1.1 top that differ from the table above are
+listed below (record `release_1_1`).
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Setup at SS, top (sign-off) | +27.5 ps | +28.2 ps |
+| Hold at FF, top (sign-off) | +1.8 ps | +1.6 ps |
+| Flat hold at FF | +0.05 ps | +0.38 ps |
+| Top's own cells, synthesized and placed | 11,620 and 15,921 | 11,592 and 15,953 |
+| Cells in all, four channels | 113,407 | 113,439 |
+
+Open items of release 1.1 are those of release 1.0, with the flat hold
+figure above in place of 1.0's.
+
 ## Using the repository
 
 The checks that CI runs are one command:
