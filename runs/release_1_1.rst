@@ -18,7 +18,7 @@ Command                                                              Time       
 ===================================================================  ===========  ==============================
 ``make signoff SIGNOFF_JOBS=12``                                     81 min 52 s  exit 0, both tops OPEN (below)
 ``make handoff``                                                     2 min 49 s   exit 0, 40 views PASS
-``signoff run signoff/mmc_top_fail_count.toml --release -j 12``      @RELEASE_TIME@  @RELEASE_RESULT@
+``signoff run signoff/mmc_top_fail_count.toml --release -j 12``      27 min 37 s  SIGNOFF FAIL: drc
 ===================================================================  ===========  ==============================
 
 ``make signoff`` rebuilt release 1.0 from the sources, then the ECO on the
@@ -113,7 +113,17 @@ count (15,958 cells against 15,926)::
 5. Release bars
 ===============
 
-@RELEASE_SECTION@
+``signoff run --release`` on the ECO's configuration, into its own folder
+``build/signoff-release/mmc_top_fail_count``, ended as below. Every check
+passed but ``drc``, on the same 2,792 markers; the release bars take no open
+item, so the ``tool:`` row fails there::
+
+    FAIL  drc          3 of 4 items passed, 1652 s
+            fail rule/M4.W.3: 2792 of 'M4 vertical width may not be an even integer multiple of its
+            minimum width' at (218.77, 104.50) in mmc_top, (218.99, 104.50) in mmc_top, ...
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL mmc_top_fail_count (not signed off): 30 passed; failed: drc; not applicable: antenna, rebuilt, faults
 
 6. Not run
 ==========

@@ -67,6 +67,8 @@ ECO 6          mmc_top     ECO, GDS        +43.8 ps (ECO)          0           +
 ECO 8          mmc_top     ECO, GDS        +43.7 ps (ECO)          0           +0.38 ps  none          0      32 cells, 68 nets           fail_count_eco
 ECO 8 flat     all levels  flat timing     +41.83 ps               0           -0.04 ps  none          none   one top hold endpoint       fail_count_eco
 ECO 8 swap     all levels  flat timing     +41.83 ps               0           +0.38 ps  none          none   one LVT to RVT swap         fail_count_eco
+release 1.1    mmc_top     sign-off        +28.2 ps                0           +1.6 ps   100 tracks    2,792  ECO's top OPEN, 59d9182     release_1_1
+release 1.1    all levels  flat timing     +41.83 ps               0           +0.38 ps  none          none   insertion 492.5, skew 78.0  release_1_1
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -113,4 +115,6 @@ fail_count_eco     release 1.1 ECO on the routed top: plan, eight runs, sites,
                    frozen figures, slack at the changed bits, equivalence
 fail_count_bench   the release 1.1 bench: checks in every run, the
                    ``fail_count`` run, its timed reads, time, mutants
+release_1_1        the release 1.1 run from a clean checkout: sign-off of
+                   both releases, hand-off views and the ECO's release bars
 =================  ==============================================================

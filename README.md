@@ -137,7 +137,7 @@ Not signed off: the top of release 1.1. Its configuration,
 `tool:` row alone (the same 2,792 markers of rule M4.W.3 on the partitions'
 SRAM supply stripes as at release 1.0), and passes the frozen, equivalence,
 bench, mutants and timing checks and its goals: 32 cells added against 32
-planned, 0 moved, 68 nets rerouted against 70. @RELEASE_BARS@ Every
+planned, 0 moved, 68 nets rerouted against 70. Under the release bars (`signoff run --release`) it fails on that item alone. Every
 project script passes on the ECO's top: flat timing (setup +41.83 ps, hold
 +0.38 ps at FF, insertion 492.5 ps, skew 78.0 ps), the scan shift, the BIST
 on all 24 macros, the four-state reset check and the floorplan check.
