@@ -136,11 +136,13 @@ Not signed off: the top of release 1.1. Its configuration,
 `signoff/mmc_top_fail_count.toml`, is OPEN in `make signoff` on the drc
 `tool:` row alone (the same 2,792 markers of rule M4.W.3 on the partitions'
 SRAM supply stripes as at release 1.0), and passes the frozen, equivalence,
-bench, mutants and timing checks and its goals: 32 cells added against 32
-planned, 0 moved, 68 nets rerouted against 70. Under the release bars (`signoff run --release`) it fails on that item alone. Every
-project script passes on the ECO's top: flat timing (setup +41.83 ps, hold
-+0.38 ps at FF, insertion 492.5 ps, skew 78.0 ps), the scan shift, the BIST
-on all 24 macros, the four-state reset check and the floorplan check.
+bench, mutants and timing checks and its goals: 32 cells added (29 planned,
+32 allowed), none moved or removed, 68 nets rerouted (56 planned, 70
+allowed). Under the release bars (`signoff run --release`) it fails on that
+item alone. Every project script passes on the ECO's top: flat timing
+(setup +41.83 ps, hold +0.38 ps at FF, insertion 492.5 ps, skew 78.0 ps),
+the scan shift, the BIST on all 24 macros, the four-state reset check and
+the floorplan check.
 `make handoff` wrote and read back the release 1.1 views in
 `build/handoff-1.1/`, all passing.
 
