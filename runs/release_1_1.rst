@@ -130,5 +130,8 @@ item, so the ``tool:`` row fails there::
 
 The ``--release`` runs of the partitions and of the top of release 1.0 were
 not repeated, since their databases are those of release 1.0, which were run
-under the release bars then (record ``release_1_0``). CI was run on a clean
-clone as the landing requires (README).
+under the release bars then (record ``release_1_0``). ``.ci/run`` on a clean
+clone of ``41f49b0`` (the release record's first draft; the later commits
+change records and README only), with an empty ``HOME``, passed in 16 min
+52 s, the release 1.1 configuration's lock, design and bench checks among
+its steps.
