@@ -19,3 +19,13 @@ if {[info procs ::repair_timing_helper] ne "" && [info procs ::repair_timing_hel
     ::repair_timing_helper_flow {*}$args -hold_missed_only
   }
 }
+
+# A speed grade's price of speed (flow/grade.mk): set_opt_config
+# -area_per_period, in percent of area for 1% of the period, kept in the
+# database from the floorplan on. At laypnr's default (1.2 far from the
+# target, 3 near it) every repair step of the first 1 GHz run stopped with
+# RSZ-9933 "Room was not short (3441 um^2 free ...): further steps gained
+# less than they cost", and the channel missed setup by 17 ps.
+if {[info exists ::env(MMC_REPAIR_AREA_PER_PERIOD)]} {
+  set_opt_config -area_per_period $::env(MMC_REPAIR_AREA_PER_PERIOD)
+}

@@ -48,11 +48,14 @@ synthesize = DESIGN_NAME='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_SOURCES=
 LAYOUT_EXE      := /usr/local/bin/laypnr
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
-# $(call layout_flow,LEVEL,TARGETS): steps of the flow's own Makefile. The
-# platform sets DONT_USE_CELLS itself, so ours goes on the command line.
-layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(call layout_flow,LEVEL,TARGETS): steps of the flow's own Makefile, one
+# after another even when levels build side by side (-j 1: under a parallel
+# make its targets started together, and the floorplan ran before the
+# netlist's database existed). The platform sets DONT_USE_CELLS itself, so
+# ours goes on the command line. B is the build root (flow/grade.mk).
+layout_flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_DIR=$(CURDIR) \
-  LEVEL_BUILD=$(CURDIR)/build/$(1) WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+  LEVEL_BUILD=$(CURDIR)/$(B)/$(1) WORK_HOME=$(CURDIR)/$(B)/$(1)/orfs \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) LAYOUT_SETTINGS=$(CURDIR)/tools/layout.tcl \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(2)
 
