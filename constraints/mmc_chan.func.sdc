@@ -8,7 +8,11 @@
 # Clock
 # ============================================================================
 
-create_clock -name clk -period 1111 [get_ports clk]
+# The core period is 1111 ps (900 MHz) unless MMC_CLK_PERIOD_PS sets a
+# speed grade's (1000 ps at 1 GHz); every figure below that follows the
+# period is computed from it.
+set clk_period [expr {[info exists ::env(MMC_CLK_PERIOD_PS)] ? $::env(MMC_CLK_PERIOD_PS) : 1111}]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -61,8 +65,8 @@ set_load 10 [all_outputs]
 # two levels' trees: 595 either way.
 #
 # The test ports come from the top's west edge. They take the top's 40% of the
-# clock (444), 400 for 500 um of wire to the far tile, and 20 for alignment:
-# 864 either way.
+# clock (444 at 900 MHz, 400 at 1 GHz), 400 for 500 um of wire to the far
+# tile, and 20 for alignment: 864 either way at 900 MHz, 820 at 1 GHz.
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -86,7 +90,17 @@ set_output_delay {*}$core -min 0   $phy_outputs
 
 # Test
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay  {*}$core -max 864 $test_inputs
+set test_budget [expr {int(0.4 * $clk_period) + 420}]
+set_input_delay  {*}$core -max $test_budget $test_inputs
 set_input_delay  {*}$core -min 0   $test_inputs
-set_output_delay {*}$core -max 864 [get_ports scan_out*]
+
+# The scan inputs' least delay is 0 at 900 MHz. A speed grade may set
+# MMC_SCAN_IN_MIN_PS: the shortest path of the top from a scan_in port to a
+# partition's scan input at the fast corner, less a margin (specification,
+# section 8.5), which the top's own hold check at the partition pins holds.
+set scan_in_min [expr {[info exists ::env(MMC_SCAN_IN_MIN_PS)] ? $::env(MMC_SCAN_IN_MIN_PS) : 0}]
+if {$scan_in_min > 0} {
+  set_input_delay {*}$core -min $scan_in_min [get_ports scan_in*]
+}
+set_output_delay {*}$core -max $test_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]

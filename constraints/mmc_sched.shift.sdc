@@ -78,5 +78,14 @@ set_output_delay {*}$core -min 0   $level_outputs
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay  {*}$core -max 4420 $test_inputs
 set_input_delay  {*}$core -min 0   $test_inputs
+
+# The scan inputs' least delay is 0 at 900 MHz. A speed grade may set
+# MMC_SCAN_IN_MIN_PS: the shortest path of the top from a scan_in port to a
+# partition's scan input at the fast corner, less a margin (specification,
+# section 8.5), which the top's own hold check at the partition pins holds.
+set scan_in_min [expr {[info exists ::env(MMC_SCAN_IN_MIN_PS)] ? $::env(MMC_SCAN_IN_MIN_PS) : 0}]
+if {$scan_in_min > 0} {
+  set_input_delay {*}$core -min $scan_in_min [get_ports scan_in*]
+}
 set_output_delay {*}$core -max 4420 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]

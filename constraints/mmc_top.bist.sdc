@@ -9,7 +9,11 @@
 # Clocks
 # ============================================================================
 
-create_clock -name clk  -period 1111  [get_ports clk]
+# The core period is 1111 ps (900 MHz) unless MMC_CLK_PERIOD_PS sets a
+# speed grade's (1000 ps at 1 GHz); every figure below that follows the
+# period is computed from it.
+set clk_period [expr {[info exists ::env(MMC_CLK_PERIOD_PS)] ? $::env(MMC_CLK_PERIOD_PS) : 1111}]
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 33 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8   [get_clocks {clk pclk}]
@@ -69,7 +73,8 @@ set_input_delay  {*}$apb -min 0    $apb_inputs
 set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0    $apb_outputs
 
-# Test and BIST: 40% of the core clock
+# Test and BIST: 40% of the core clock, rounded up to the ps (445 at 900 MHz)
+set test_budget [expr {int(ceil(0.4 * $clk_period))}]
 # Every test port but those of scan chain 0, which follow
 set test_inputs  {}
 foreach port [get_ports {test_mode scan_en bist_mode scan_in*}] {
@@ -79,9 +84,9 @@ set test_outputs {}
 foreach port [get_ports {bist_done bist_fail scan_out*}] {
   if {[get_name $port] ne "scan_out\[0\]"} { lappend test_outputs $port }
 }
-set_input_delay  {*}$core -max 445 $test_inputs
+set_input_delay  {*}$core -max $test_budget $test_inputs
 set_input_delay  {*}$core -min 0   $test_inputs
-set_output_delay {*}$core -max 445 $test_outputs
+set_output_delay {*}$core -max $test_budget $test_outputs
 set_output_delay {*}$core -min 0   $test_outputs
 
 # Scan chain 0 holds the APB registers, so its ports are timed against pclk,
@@ -98,13 +103,13 @@ set_output_delay {*}$apb -min 0    [get_ports {scan_out[0]}]
 # rst_n and presetn clear their reset synchronizers at any time and are
 # released through two flip-flops, so they are bounded to one core period
 # and have no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Every path between the APB and core clocks is a handshake synchronizer or
 # data held stable behind one, so each is bounded to one core period, which
 # keeps the bits of a word together, and has no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
