@@ -11,6 +11,7 @@ CHECK_OUT   := build/checks
 
 all: test
 
+include flow/grade.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/synth_units.mk
@@ -68,26 +69,73 @@ SIGNOFF_CONFIGS := $(LEVELS) mmc_top_fail_count
 SIGNOFF_SCRIPTS := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-final bist-final \
                    reset-x-final check-final check-sram-vias $(FC_SCRIPTS)
 
-# Every level is built to GDS through its ECO stage, partitions first, and
-# then the release 1.1 ECO on the top. The command then judges each level
-# alone, the partitions ahead of the top, whose levels check reads their
-# runs, then the ECO's top, and the project's own scripts run on the final
-# layouts of both releases. Every step runs even after another fails; the
-# target fails at the end if any did, with one line each in the summary.
+# The 1 GHz speed grade (flow/grade.mk): its configurations, and the same
+# project scripts on its final layouts, each run as GRADE=1ghz.
+GRADE_1GHZ         := $(MAKE) --no-print-directory GRADE=1ghz
+GRADE_1GHZ_CONFIGS := $(addsuffix _1ghz,$(LEVELS))
+GRADE_1GHZ_SCRIPTS := $(addprefix 1ghz-,flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-final \
+                      bist-final reset-x-final check-final check-sram-vias)
+
+# $(call signoff_runs,CONFIGS,SCRIPTS): the command on each configuration,
+# partitions ahead of their top, whose levels check reads their runs, then
+# each project script; every step runs even after another fails, with one
+# line each in the summary, and the recipe fails at the end if any did.
+define signoff_runs
+	for level in $(1); do \
+	  rm -rf $(SIGNOFF_OUT)/$$level; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  status=$$?; verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT)/$$level.log | tail -1); \
+	  echo "$$level: $${verdict:-FAIL, no verdict} (exit $$status)" >> $(SIGNOFF_OUT)/$(3); \
+	done
+	for script in $(2); do \
+	  if $(MAKE) --no-print-directory $$script > $(SIGNOFF_OUT)/$$script.log 2>&1; \
+	  then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$script: $$verdict ($(SIGNOFF_OUT)/$$script.log)" >> $(SIGNOFF_OUT)/$(3); \
+	done
+	cat $(SIGNOFF_OUT)/$(3)
+	! grep -q "FAIL\|ERROR\|exit [12]" $(SIGNOFF_OUT)/$(3)
+endef
+
+# Every level of release 1.0 is built to GDS through its ECO stage,
+# partitions first, then the release 1.1 ECO on its top, then the 1 GHz
+# grade. The command then judges every configuration, and the project's own
+# scripts run on the final layouts of every release.
 signoff:
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
 	for level in $(LEVELS); do $(MAKE) --no-print-directory final-$$level || exit 1; done
 	$(MAKE) --no-print-directory fail-count
-	for level in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
-	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
-	  status=$$?; verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT)/$$level.log | tail -1); \
-	  echo "$$level: $${verdict:-FAIL, no verdict} (exit $$status)" >> $(SIGNOFF_OUT)/summary.txt; \
-	done
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  if $(MAKE) --no-print-directory $$script > $(SIGNOFF_OUT)/$$script.log 2>&1; \
-	  then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$script: $$verdict ($(SIGNOFF_OUT)/$$script.log)" >> $(SIGNOFF_OUT)/summary.txt; \
-	done
-	cat $(SIGNOFF_OUT)/summary.txt
-	! grep -q "FAIL\|ERROR\|exit [12]" $(SIGNOFF_OUT)/summary.txt
+	$(MAKE) --no-print-directory grade-1ghz
+	$(call signoff_runs,$(SIGNOFF_CONFIGS) $(GRADE_1GHZ_CONFIGS),$(SIGNOFF_SCRIPTS) $(GRADE_1GHZ_SCRIPTS),summary.txt)
+
+# ============================================================================
+# 1 GHz speed grade
+# ============================================================================
+
+.PHONY: grade-1ghz signoff-1ghz handoff-1ghz $(GRADE_1GHZ_SCRIPTS)
+
+# The grade's floorplans take the 900 MHz synthesis of the partitions, and
+# its synthesis the patched copies of release 1.1. Both partitions build side
+# by side, each at NUM_CORES threads, then the top on their views.
+grade-1ghz:
+	$(MAKE) --no-print-directory synth-mmc_chan synth-mmc_sched fail-count-sources
+	$(GRADE_1GHZ) -j 2 final-mmc_chan final-mmc_sched
+	$(GRADE_1GHZ) final-mmc_top
+
+# The grade alone: its build, its three configurations and its scripts,
+# with a summary of its own beside the other runs under build/signoff
+signoff-1ghz: grade-1ghz
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/summary-1ghz.txt
+	$(call signoff_runs,$(GRADE_1GHZ_CONFIGS),$(GRADE_1GHZ_SCRIPTS),summary-1ghz.txt)
+
+$(GRADE_1GHZ_SCRIPTS): 1ghz-%:
+	$(GRADE_1GHZ) $*
+
+# Views of the grade in build/grade_1ghz/handoff, written and read back as
+# those of release 1.0; make handoff builds them with the others.
+handoff-1ghz: grade-1ghz
+	$(GRADE_1GHZ) handoff
+
+ifeq ($(GRADE),)
+handoff: handoff-1ghz
+endif

@@ -64,9 +64,9 @@ bist_netlists = $(foreach block,$($(1)_PARTITIONS) $(1),$(call sim_netlist,$(blo
 .PHONY: bist-final $(foreach level,$(VERIFY_LEVELS),bist-final-$(level))
 bist-final: $(foreach level,$(VERIFY_LEVELS),bist-final-$(level))
 
-bist-final-mmc_top: $(foreach block,$(mmc_top_PARTITIONS),build/$(block)/$(SIM_STAGE).done)
+bist-final-mmc_top: $(foreach block,$(mmc_top_PARTITIONS),$(B)/$(block)/$(SIM_STAGE).done)
 
-$(foreach level,$(VERIFY_LEVELS),bist-final-$(level)): bist-final-%: build/%/$(SIM_STAGE).done $(VERIFY_CELLS)/done
+$(foreach level,$(VERIFY_LEVELS),bist-final-$(level)): bist-final-%: $(B)/%/$(SIM_STAGE).done $(VERIFY_CELLS)/done
 	rm -rf $(BIST_OUT)/$(SIM_STAGE)/$* && mkdir -p $(BIST_OUT)/$(SIM_STAGE)/$*
 	{ ls $(VERIFY_CELLS)/*.v && printf '%s\n' $(VERIFY_MODELS) rtl/mmc_pkg.sv \
 	  $(call bist_netlists,$*) $(bist_bench_$*); } > $(BIST_OUT)/$(SIM_STAGE)/$*/files.f

@@ -2,10 +2,10 @@
 # handoff.mk : views of every level for chip integration
 # ============================================================================
 
-# Views are taken from the last stage's folder, build/LEVEL/$(HANDOFF_STAGE)/
+# Views are taken from the last stage's folder, $(B)/LEVEL/$(HANDOFF_STAGE)/
 HANDOFF_STAGE   ?= eco
-HANDOFF_OUT     := build/handoff
-HANDOFF_WORK    := build
+HANDOFF_OUT     := $(B)/handoff
+HANDOFF_WORK    := $(B)
 HANDOFF_MODES   := func bist shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPTS := $(wildcard flow/handoff/*.tcl flow/handoff/*.py)
@@ -16,7 +16,7 @@ handoff_kit_SS := WC
 handoff_kit_TT := TC
 handoff_kit_FF := BC
 
-handoff_input = $(if $(filter eco,$(HANDOFF_STAGE)),$(call final_dir,$(1)),build/$(1)/$(HANDOFF_STAGE))/6_final.$(2)
+handoff_input = $(if $(filter eco,$(HANDOFF_STAGE)),$(call final_dir,$(1)),$(B)/$(1)/$(HANDOFF_STAGE))/6_final.$(2)
 handoff_view  = $(HANDOFF_OUT)/$(1)/$(1)$(2)
 handoff_log   = $(HANDOFF_WORK)/$(1)/handoff/$(2).log
 
@@ -38,7 +38,7 @@ handoff_macros = $(sort $($(1)_MACROS) $(foreach block,$($(1)_PARTITIONS),$($(bl
 define handoff_liberty
 	@echo "$(1): Liberty at $(2)"
 	@HANDOFF_LIBS='$(call handoff_libs,$(1),$(2))' HANDOFF_ODB=$(call handoff_input,$(1),odb) \
-	  HANDOFF_SDC=build/$(1)/handoff/func_liberty.sdc HANDOFF_SPEF=$(call handoff_view,$(1),_$(2).spef) \
+	  HANDOFF_SDC=$(B)/$(1)/handoff/func_liberty.sdc HANDOFF_SPEF=$(call handoff_view,$(1),_$(2).spef) \
 	  HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(call handoff_view,$(1),_$(2).lib) \
 	  $(if $(filter $(firstword $(HANDOFF_CORNERS)),$(2)),HANDOFF_LEF=$(call handoff_view,$(1),.lef)) \
 	  PLATFORM_DIR=$(KIT_DIR) $(call layout_tcl,flow/handoff/liberty.tcl,$(call handoff_log,$(1),liberty_$(2))) \
@@ -56,7 +56,7 @@ define handoff_sdc
 	  $(call layout_tcl,flow/handoff/sdc.tcl,$(call handoff_log,$(1),sdc_$(2))) \
 	  || echo "$(1): $(2) SDC not written"
 	@$(if $($(1)_PARTITIONS),,$(FLOW_PYTHON) flow/handoff/budgets.py --level $(1) --mode $(2) \
-	  --config signoff/$(1).toml --netlist $(call handoff_view,$(1),.v) \
+	  --config signoff/$(1)$(GRADE_SUFFIX).toml --netlist $(call handoff_view,$(1),.v) \
 	  --sdc $(call handoff_view,$(1),.$(2).sdc) --out $(call handoff_view,$(1),.$(2).budget.sdc) \
 	  > $(call handoff_log,$(1),budget_check_$(2)) 2>&1 || echo "$(1): $(2) budgets not written")
 
@@ -90,12 +90,12 @@ endef
 
 # The top's views are written from the partitions' own Liberty views, and
 # its GDS already holds the partitions.
-$(foreach level,$(FLOW_LEVELS),$(eval $(HANDOFF_WORK)/$(level)/handoff.inputs: build/$(level)/$$(HANDOFF_STAGE).done \
+$(foreach level,$(FLOW_LEVELS),$(eval $(HANDOFF_WORK)/$(level)/handoff.inputs: $(B)/$(level)/$$(HANDOFF_STAGE).done \
   $(foreach block,$($(level)_PARTITIONS),$(HANDOFF_WORK)/$(block)/handoff.done)))
 
 $(HANDOFF_WORK)/%/handoff.inputs: FORCE
 	@$(call stage_inputs,$(foreach ext,odb v gds spef,$(call handoff_input,$*,$(ext))) \
-	  $(foreach mode,$(HANDOFF_MODES),constraints/$*.$(mode).sdc) signoff/$*.toml \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$*.$(mode).sdc) signoff/$*$(GRADE_SUFFIX).toml \
 	  $(HANDOFF_SCRIPTS) flow/handoff.mk flow/timing/parasitics.tcl tools/tools.mk \
 	  $(foreach block,$($*_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(block),_$(corner).lib))), \
 	  $(HANDOFF_STAGE) $(KIT_LIBS_WC) $(KIT_LIBS_TC) $(KIT_LIBS_BC),$(call handoff_view,$*,.gds))

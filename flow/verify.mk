@@ -4,11 +4,11 @@
 
 VERIFY_LEVELS  := mmc_chan mmc_sched mmc_top
 VERIFY_PYTHON  ?= python3
-VERIFY_OUT     := build/verify
+VERIFY_OUT     := $(B)/verify
 VERIFY_MODELS  := tests/models/fakeram_256x64.sv tests/models/fakeram7_64x28.sv
 
 # $(call design_files,LEVEL): RTL files of the level's design description, in order
-design_files = $(VERIFY_PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json
+design_files = $(VERIFY_PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)$(GRADE_SUFFIX).json
 
 # ============================================================================
 # Cell models
@@ -35,7 +35,7 @@ $(VERIFY_CELLS)/done: $(VERIFY_CELL_SOURCES)
 
 # Folder of a level's final database. FINAL_DIR_LEVEL names another, such as
 # that of a later ECO on the level.
-final_dir = $(or $(FINAL_DIR_$(1)),build/$(1)/eco)
+final_dir = $(or $(FINAL_DIR_$(1)),$(B)/$(1)/eco)
 
 # The ECO stage's netlist by default; SCAN_STAGE=place takes the placed one, and
 # SCAN_NETLIST names any other netlist of a single level.
@@ -45,7 +45,7 @@ SCAN_FILE_cts     := cts/4_cts.v
 SCAN_FILE_route   := route/5_route.v
 SCAN_FILE_final   := final/6_final.v
 SCAN_FILE_eco     := eco/6_final.v
-scan_netlist       = $(or $(SCAN_NETLIST),build/$(1)/$(SCAN_FILE_$(SCAN_STAGE)))
+scan_netlist       = $(or $(SCAN_NETLIST),$(B)/$(1)/$(SCAN_FILE_$(SCAN_STAGE)))
 
 # Each simulation is stopped after SIM_WALL seconds, which fails the run.
 SIM_WALL ?= 300
@@ -63,7 +63,7 @@ endef
 .PHONY: scan-shift $(foreach level,$(VERIFY_LEVELS),scan-shift-$(level))
 scan-shift: $(foreach level,$(VERIFY_LEVELS),scan-shift-$(level))
 
-$(foreach level,$(VERIFY_LEVELS),scan-shift-$(level)): scan-shift-%: $(if $(SCAN_NETLIST),,build/%/$(SCAN_STAGE).done) $(VERIFY_CELLS)/done
+$(foreach level,$(VERIFY_LEVELS),scan-shift-$(level)): scan-shift-%: $(if $(SCAN_NETLIST),,$(B)/%/$(SCAN_STAGE).done) $(VERIFY_CELLS)/done
 	$(call scan_shift_run,$*,$(call scan_netlist,$*),$(VERIFY_OUT)/scan_shift/$*,$(SCAN_STAGE))
 
 # ============================================================================
@@ -73,12 +73,12 @@ $(foreach level,$(VERIFY_LEVELS),scan-shift-$(level)): scan-shift-%: $(if $(SCAN
 # The hand-off netlists come from the ECO stage; SIM_STAGE=final takes the
 # routed ones before it, and any stage of SCAN_FILE_STAGE above can be named.
 SIM_STAGE  ?= eco
-sim_netlist = $(if $(filter eco,$(SIM_STAGE)),$(call final_dir,$(1))/6_final.v,build/$(1)/$(SCAN_FILE_$(SIM_STAGE)))
+sim_netlist = $(if $(filter eco,$(SIM_STAGE)),$(call final_dir,$(1))/6_final.v,$(B)/$(1)/$(SCAN_FILE_$(SIM_STAGE)))
 
 .PHONY: scan-final $(foreach level,$(VERIFY_LEVELS),scan-final-$(level))
 scan-final: $(foreach level,$(VERIFY_LEVELS),scan-final-$(level))
 
-$(foreach level,$(VERIFY_LEVELS),scan-final-$(level)): scan-final-%: $(if $(SCAN_NETLIST),,build/%/$(SIM_STAGE).done) $(VERIFY_CELLS)/done
+$(foreach level,$(VERIFY_LEVELS),scan-final-$(level)): scan-final-%: $(if $(SCAN_NETLIST),,$(B)/%/$(SIM_STAGE).done) $(VERIFY_CELLS)/done
 	$(call scan_shift_run,$*,$(or $(SCAN_NETLIST),$(call sim_netlist,$*)),$(VERIFY_OUT)/scan_final/$*,$(SIM_STAGE))
 
 # ============================================================================
@@ -107,9 +107,9 @@ $(foreach level,$(VERIFY_LEVELS),reset-x-$(level)): reset-x-%:
 	grep -q "^RESET X PASS" $(call reset_x_dir,$*)/rtl/sim.log
 
 # The top takes its partitions' synthesized netlists in place of the views.
-reset_x_netlists = $(foreach block,$($(1)_PARTITIONS) $(1),build/$(block)/synth/synth.v)
+reset_x_netlists = $(foreach block,$($(1)_PARTITIONS) $(1),$(B)/$(block)/synth/synth.v)
 
-$(foreach level,$(VERIFY_LEVELS),reset-x-synth-$(level)): reset-x-synth-%: build/%/synth.done $(VERIFY_CELLS)/done
+$(foreach level,$(VERIFY_LEVELS),reset-x-synth-$(level)): reset-x-synth-%: $(B)/%/synth.done $(VERIFY_CELLS)/done
 	rm -rf $(call reset_x_dir,$*)/synth && mkdir -p $(call reset_x_dir,$*)/synth
 	{ ls $(VERIFY_CELLS)/*.v && printf '%s\n' $(VERIFY_MODELS) rtl/mmc_pkg.sv \
 	  $(call reset_x_netlists,$*) $(call reset_x_bench,$*); } > $(call reset_x_dir,$*)/synth/files.f
@@ -122,7 +122,7 @@ $(foreach level,$(VERIFY_LEVELS),reset-x-synth-$(level)): reset-x-synth-%: build
 # repair buffers of every level; the top takes its partitions' final netlists.
 reset_x_final_netlists = $(foreach block,$($(1)_PARTITIONS) $(1),$(call final_dir,$(block))/6_final.v)
 
-$(foreach level,$(VERIFY_LEVELS),reset-x-final-$(level)): reset-x-final-%: build/%/eco.done $(VERIFY_CELLS)/done
+$(foreach level,$(VERIFY_LEVELS),reset-x-final-$(level)): reset-x-final-%: $(B)/%/eco.done $(VERIFY_CELLS)/done
 	rm -rf $(call reset_x_dir,$*)/final && mkdir -p $(call reset_x_dir,$*)/final
 	{ ls $(VERIFY_CELLS)/*.v && printf '%s\n' $(VERIFY_MODELS) rtl/mmc_pkg.sv \
 	  $(call reset_x_final_netlists,$*) $(call reset_x_bench,$*); } > $(call reset_x_dir,$*)/final/files.f

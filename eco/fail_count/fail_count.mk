@@ -9,7 +9,7 @@
 
 FC_DIR     := eco/fail_count
 FC_BUILD   := build/mmc_top_fail_count
-FC_SOURCES  = $(patsubst rtl/%,$(FC_BUILD)/src/rtl/%,$(FLOW_SOURCES))
+FC_SOURCES  = $(patsubst rtl/%,$(FC_BUILD)/src/rtl/%,$(RTL_SOURCES))
 FC_PATCHES := $(sort $(wildcard $(FC_DIR)/*.patch))
 FC_RESULTS := build/mmc_top/orfs/results/asap7/mmc_top/fail_count
 FC_OBJECTS := build/mmc_top/orfs/objects/asap7/mmc_top/fail_count
@@ -24,7 +24,7 @@ fail-count-eco fail-count: $(FC_BUILD)/eco.done
 # ---------------------------------------------------------------- patched copies
 
 $(FC_BUILD)/src.inputs: FORCE
-	@$(call stage_inputs,$(FLOW_SOURCES) $(sort $(wildcard tests/*.sv tests/models/*.sv)) $(FC_PATCHES),, \
+	@$(call stage_inputs,$(RTL_SOURCES) $(sort $(wildcard tests/*.sv tests/models/*.sv)) $(FC_PATCHES),, \
 	  $(FC_BUILD)/src/rtl/mmc_top.sv)
 
 $(FC_BUILD)/src.done: $(FC_BUILD)/src.inputs

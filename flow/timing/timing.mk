@@ -2,7 +2,7 @@
 # timing.mk : flat timing across the levels, paths into the macros
 # ============================================================================
 
-TIMING_BUILD        := build/ftiming
+TIMING_BUILD        := $(B)/ftiming
 TIMING_TOP          := mmc_top
 TIMING_LEVELS       := mmc_top mmc_chan mmc_sched
 TIMING_BLOCKS       := u_chan0:mmc_chan u_chan1:mmc_chan u_chan2:mmc_chan u_chan3:mmc_chan u_sched:mmc_sched
@@ -33,7 +33,7 @@ TIMING_SKEW_PS      := 100
 # stage whose own checks failed can still be timed.
 TIMING_STAGE ?=
 timing_stage    = $(or $(TIMING_STAGE),$(if $(wildcard $(call final_dir,$(1))/6_final.spef),final,place))
-timing_netlist  = $(if $(filter final,$(2)),$(call final_dir,$(1))/6_final.v,build/$(1)/place/3_place.v)
+timing_netlist  = $(if $(filter final,$(2)),$(call final_dir,$(1))/6_final.v,$(B)/$(1)/place/3_place.v)
 timing_spef     = $(if $(filter final,$(2)),$(call final_dir,$(1))/6_final.spef,$(TIMING_BUILD)/$(1)/3_place.spef)
 timing_clocks   = $(if $(filter final,$(1)),propagated,ideal)
 timing_inputs   = $(call timing_netlist,$(1),$(2)) $(call timing_spef,$(1),$(2))

@@ -1,0 +1,64 @@
+# ============================================================================
+# grade.mk : build root and clock period of a speed grade
+# ============================================================================
+
+# Releases 1.0 and 1.1 run the core clock at 900 MHz and build under build/.
+# A speed grade is the release 1.1 function built again at a shorter core
+# period, as a layout of its own:
+#
+#   make GRADE=1ghz TARGET      any target of the flow, the checks and the views
+#
+# - Its levels build under build/grade_GRADE/, beside those of 1.0 and 1.1.
+# - Every SDC takes the core period from MMC_CLK_PERIOD_PS, and 1111 ps
+#   without it, so the grade's constraints are the same files with a period
+#   setting; the partitions' SDC also take the least delay of their scan
+#   inputs from MMC_SCAN_IN_MIN_PS (0 without it). The grade's sign-off
+#   configurations set the same variables in each mode.
+# - Its sources are the patched copies of release 1.1 (make fail-count-sources).
+# - Its floorplans are computed from the 900 MHz synthesis under build/, so
+#   that the outline, the tiles, the macros and the pins are those of 1.0.
+
+GRADES               := 1ghz
+GRADE_PERIOD_PS_1ghz := 1000
+
+# Least delay of the partitions' scan inputs in the grade (specification,
+# section 8.5): the top's shortest path from a scan_in port to a partition
+# scan input at the fast corner was 36 ps on the 1.0 top (u_chan0), less a
+# margin of 6 ps.
+GRADE_SCAN_IN_MIN_PS_1ghz := 30
+
+GRADE ?=
+ifneq ($(GRADE),)
+ifeq ($(GRADE_PERIOD_PS_$(GRADE)),)
+$(error GRADE=$(GRADE) is not one of: $(GRADES))
+endif
+endif
+
+ifeq ($(GRADE),)
+B := build
+unexport MMC_CLK_PERIOD_PS MMC_SCAN_IN_MIN_PS MMC_REPAIR_AREA_PER_PERIOD
+else
+B := build/grade_$(GRADE)
+export MMC_CLK_PERIOD_PS := $(GRADE_PERIOD_PS_$(GRADE))
+export MMC_SCAN_IN_MIN_PS := $(GRADE_SCAN_IN_MIN_PS_$(GRADE))
+endif
+
+FLOORPLAN_BUILD := build
+
+# Name of a level's sign-off configuration and design description in the grade
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+
+# RTL of releases 1.0 and 1.1 (the latter patched in copies), and the sources
+# of the build: the grade builds the patched copies.
+RTL_SOURCES  := rtl/mmc_pkg.sv $(filter-out rtl/mmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PATCHED_SRC  := build/mmc_top_fail_count/src
+FLOW_SOURCES := $(if $(GRADE),$(patsubst rtl/%,$(PATCHED_SRC)/rtl/%,$(RTL_SOURCES)),$(RTL_SOURCES))
+FLOW_SOURCES_READY := $(if $(GRADE),build/mmc_top_fail_count/src.done)
+
+# Area that the layout's timing repair may spend for speed, in percent of the
+# area for 1% of the period. The grade's partitions keep their 1.0 outlines
+# at 58 to 60% utilization, with about 3,400 um2 free in the channel, so the
+# grade prices speed higher than the repair's default (tools/layout.tcl).
+ifneq ($(GRADE),)
+export MMC_REPAIR_AREA_PER_PERIOD := 10
+endif
