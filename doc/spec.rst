@@ -526,6 +526,72 @@ to the far tile and 20 ps of alignment, 864 ps. In shift mode every port has
 4.42 ns of the 10 ns period. The same figures stand in each partition's
 sign-off file and SDC.
 
+8.5 Speed grade at 1 GHz
+------------------------
+
+The 1 GHz speed grade is the function of release 1.1 (FAIL_COUNT in STATUS)
+built again at a core period of 1.000 ns as a drop-in for the 900 MHz block:
+the same outline, pin positions, tiles, macro placement, port budgets in ps
+and clock plan. Every other target of this specification holds unchanged.
+The grade is built by the flow with ``GRADE=1ghz`` (flow/grade.mk) under a
+build folder of its own; its sign-off files are ``signoff/LEVEL_1ghz.toml``.
+
+Constraints. Each SDC takes the core period from ``MMC_CLK_PERIOD_PS``
+(1111 ps without it), and every figure that follows the period is computed
+from it: the clock, the core-period bounds of the crossings at the top, the
+shift multicycle paths of the flow's SDC (10 cycles at 1 GHz, 9 at 900 MHz),
+and the test-port budgets, 40% of the core clock at the top (400 ps) and
+400 + 400 + 20 = 820 ps at a partition. The stream (445 ps), PHY (555 ps) and
+APB (4.5 ns) budgets of the top and the partitions' level and PHY budgets of
+section 8.4 (360, 335 and 595 ps) are absolute delays and stay. The clock plan
+of section 8.3 stays: T = 480 ps, partitions at 230 ps.
+
+Scan inputs of the partitions. Each partition's scan inputs have 1000 - 820 =
+180 ps inside the tile at 1 GHz, against 247 ps at 900 MHz, and their paths
+end on the first flip-flop of each chain, whose clock arrives up to 37 ps
+before the mean at SS and up to 17 ps after it at FF (channel, first layout
+of the grade). With a least input delay of 0, setup at SS and hold at FF then
+left no room on all twelve channel chains: the first run missed hold by up to
+7.5 ps with 4 to 19 ps of setup slack, and no delay fits that window, since a
+buffer costs about twice as much at SS as it gains at FF. In the grade the
+partitions' scan inputs therefore take a least delay of 30 ps
+(``MMC_SCAN_IN_MIN_PS``): the top's shortest path from a scan_in port to a
+partition scan input at FF was 36 ps on the 1.0 top (port buffer and wire to
+``u_chan0``), less 6 ps. The top's hold check at the partition pins, through
+the partitions' timing views, holds the top to it, and flat timing checks the
+two levels together. At 900 MHz the least delay stays 0.
+
+Threshold voltages. Every layout run of the grade follows the plan below,
+which stood before the first run of the whole grade through its top; the
+shares reached stand in the grade's run record.
+
+- Synthesis maps to LVT and RVT, as at 900 MHz. At 1000 ps it met its layout
+  estimate on both partitions with these two: the channel by 1 ps with
+  17,523 cells (17,245 at 900 MHz), the scheduler by 0 ps with 19,934
+  (19,874). Offered SLVT as well, it took 189 SLVT cells in the channel (1.1%)
+  for 2 ps more, so SLVT brings nothing at synthesis.
+- Placement, clock tree, hold repair, routing and the ECO stage's repair read
+  LVT and RVT alone, and may swap a cell between the two. The layout steps
+  may spend more area for speed than at 900 MHz (about 10% of area for 1% of
+  the period), since the partitions keep their 1.0 outlines at 58 to 60%
+  utilization.
+- SLVT enters only where a timing report of the ECO stage shows a setup path
+  that LVT cannot close after that repair: a same-footprint swap of cells on
+  that path, each named in the run record with the path it serves. A cell is
+  swapped only if its paths keep at least the flow's hold margin (10 ps) at
+  FF after the swap. The share is counted by the floorplan and scan-target
+  check on each final layout, per level and over the whole block, against
+  the limit of 32%.
+- The clock trees stay LVT BUFx12 with LVT or RVT padding, as at 900 MHz.
+  SLVT buffers would shorten insertion but widen the spread between the slow
+  and fast corners, which costs hold; the insertion budget of section 8.3
+  (about 530 ps against 595) is unchanged, since the tree's plan is.
+- Hold at FF is repaired with LVT and RVT cells at the flow's margin of 10 ps
+  in every level, as at 900 MHz. Faster data paths at 1 GHz come from sizing
+  and buffering, not from faster clocks, so the hold windows stay those of
+  the 900 MHz tree; the flat timing script measures hold at FF across the
+  levels with insertion and skew.
+
 9. Power
 ========
 
