@@ -26,6 +26,6 @@ if {[info procs ::repair_timing_helper] ne "" && [info procs ::repair_timing_hel
 # target, 3 near it) every repair step of the first 1 GHz run stopped with
 # RSZ-9933 "Room was not short (3441 um^2 free ...): further steps gained
 # less than they cost", and the channel missed setup by 17 ps.
-if {[info exists ::env(MMC_REPAIR_AREA_PER_PERIOD)]} {
+if {[info exists ::env(MMC_REPAIR_AREA_PER_PERIOD)] && $::env(MMC_REPAIR_AREA_PER_PERIOD) ne ""} {
   set_opt_config -area_per_period $::env(MMC_REPAIR_AREA_PER_PERIOD)
 }
