@@ -38,7 +38,9 @@ save_stage = STAGE_ODB=$(call stage_results,$(1))/$(2).odb \
   $(call layout_tcl,$(FLOW_HOOKS)/save.tcl,$(B)/$(1)/$(3)/save.log)
 
 # $(call run_flow,LEVEL,TARGETS,LOG)
-run_flow = $(call layout_flow,$(1),$(2)) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
+run_flow = $(call layout_flow,$(1),$(if $(GRADE_REPAIR_PRICE_$(1)),MMC_REPAIR_AREA_PER_PERIOD=$(GRADE_REPAIR_PRICE_$(1))) \
+  $(if $(GRADE_PLACE_DENSITY_$(1)),PLACE_DENSITY=$(GRADE_PLACE_DENSITY_$(1))) $(2)) \
+  > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
 # ============================================================================
 # Levels

@@ -36,7 +36,7 @@ endif
 
 ifeq ($(GRADE),)
 B := build
-unexport MMC_CLK_PERIOD_PS MMC_SCAN_IN_MIN_PS MMC_REPAIR_AREA_PER_PERIOD
+unexport MMC_CLK_PERIOD_PS MMC_SCAN_IN_MIN_PS
 else
 B := build/grade_$(GRADE)
 export MMC_CLK_PERIOD_PS := $(GRADE_PERIOD_PS_$(GRADE))
@@ -56,9 +56,17 @@ FLOW_SOURCES := $(if $(GRADE),$(patsubst rtl/%,$(PATCHED_SRC)/rtl/%,$(RTL_SOURCE
 FLOW_SOURCES_READY := $(if $(GRADE),build/mmc_top_fail_count/src.done)
 
 # Area that the layout's timing repair may spend for speed, in percent of the
-# area for 1% of the period. The grade's partitions keep their 1.0 outlines
-# at 58 to 60% utilization, with about 3,400 um2 free in the channel, so the
-# grade prices speed higher than the repair's default (tools/layout.tcl).
-ifneq ($(GRADE),)
-export MMC_REPAIR_AREA_PER_PERIOD := 10
-endif
+# area for 1% of the period, per level (tools/layout.tcl); empty leaves the
+# repair's default. The grade's partitions keep their 1.0 outlines at 58 to
+# 60% utilization, with about 3,400 um2 free in the channel, so the grade
+# prices speed higher there.
+GRADE_REPAIR_PRICE_mmc_chan  := $(if $(GRADE),10)
+GRADE_REPAIR_PRICE_mmc_sched := $(if $(GRADE),10)
+GRADE_REPAIR_PRICE_mmc_top   ?=
+
+# Placement density of the grade's top, 0.30 at 900 MHz (flow/mmc_top/
+# config.mk). At 0.30 the grade's global route overflowed by 160 tracks, 110
+# after repair, against 128 and 100 on the 1.0 top, along the north strip;
+# at 0.27 the strip's cells spread and it ended at 86 and 75.
+GRADE_PLACE_DENSITY_mmc_top  := $(if $(GRADE),0.27)
+unexport MMC_REPAIR_AREA_PER_PERIOD
