@@ -6,8 +6,10 @@
 
 Reads the level's placed DEF (or the DEF given), its floorplan.json and its layout settings, and
 fails unless utilization, keep-outs, pin edges, macro places and orientation,
-scan chains and routing layers hold. Exit 1 on any fault, 2 if an input is
-missing.
+scan chains, routing layers and the SLVT share hold. The top's SLVT share is
+also counted over the whole block, with each partition's DEF of the same
+stage (BUILD/BLOCK/eco/6_final.def with --def, else the placed one) once for
+each of its copies. Exit 1 on any fault, 2 if an input is missing.
 """
 
 import argparse
@@ -31,6 +33,8 @@ CHAIN_LIMIT = 450
 MAX_LAYER = {"mmc_chan": "M6", "mmc_sched": "M6", "mmc_top": "M7"}
 CHAIN_PARAMETER = {"mmc_chan": "SCAN_CHAINS_CHAN", "mmc_sched": "SCAN_CHAINS_SCHED", "mmc_top": "SCAN_CHAINS_TOP"}
 SUPPLY_PIN_LAYER = {"mmc_chan": "M6", "mmc_sched": "M6"}
+SLVT_SHARE_MOST = 0.32           # of the standard cells, per level and over the block
+VT_SUFFIX = {"_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_L": "LVT", "_ASAP7_75t_R": "RVT"}
 KIT = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
 
 faults = []
@@ -205,6 +209,48 @@ def check_keepouts(plan, components, sizes, boxes):
                 inside[zone] += 1
     for zone, count in inside.items():
         fault(f"{count} cells inside the keep-out of {zone}")
+
+
+def vt_counts(components):
+    """Standard cells by threshold voltage; fillers and decaps close the rows
+    after routing and are left out, as from the utilization."""
+    counts = collections.Counter()
+    for comp in components.values():
+        master = comp["master"]
+        if master is None or master.startswith(("FILLER", "DECAP")):
+            continue
+        for suffix, vt in VT_SUFFIX.items():
+            if master.endswith(suffix):
+                counts[vt] += 1
+                break
+    return counts
+
+
+def share_note(label, counts):
+    total = sum(counts.values())
+    share = counts["SLVT"] / total if total else 0.0
+    notes.append(f"{label}: {total} standard cells, SLVT {counts['SLVT']} ({share:.2%}), "
+                 f"LVT {counts['LVT']}, RVT {counts['RVT']}")
+    if total == 0:
+        fault(f"{label}: no standard cell counted")
+    if share > SLVT_SHARE_MOST:
+        fault(f"{label}: SLVT share {share:.2%} over {SLVT_SHARE_MOST:.0%}")
+
+
+def check_vt(level, components, build, final):
+    counts = vt_counts(components)
+    share_note(f"SLVT share of {level}", counts)
+    if level != "mmc_top":
+        return
+    block = collections.Counter(counts)
+    copies = collections.Counter(comp["master"] for comp in components.values()
+                                 if comp["master"] in ("mmc_chan", "mmc_sched"))
+    for master, count in sorted(copies.items()):
+        path = build / master / ("eco/6_final.def" if final else "place/3_place.def")
+        part = vt_counts(read_def(need(path))[1])
+        for vt, number in part.items():
+            block[vt] += count * number
+    share_note(f"SLVT share of the whole block ({', '.join(f'{n} x {m}' for m, n in sorted(copies.items()))})", block)
 
 
 def natural_key(name):
@@ -396,6 +442,7 @@ def main():
     check_scan(args.level, chain_count(args.level), components, pins, nets,
                config["SCAN_EXCLUDE_REGEX"].replace("$$", "$"))
     check_layers(args.level, pins, build, config)
+    check_vt(args.level, components, build, args.def_file is not None)
 
     for line in notes:
         print(f"  {line}")
