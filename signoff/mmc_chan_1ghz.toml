@@ -15,7 +15,7 @@ size_ratio = 1.0
 # Power and IR drop from random traffic with the PHY always ready, the channel at full pace; the bench has no
 # run named workload, and its first run, the default, tests one unit
 [power]
-workload = "test=random,seed=2,phy_ready=always,phy_rx_latency=7"
+workload = "test=random,seed=2,phy_ready=always,phy_rx_latency=7,period_ns=1.0"
 
 [files]
 synth = "build/grade_1ghz/mmc_chan/synth/synth.v"

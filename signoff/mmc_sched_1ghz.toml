@@ -15,7 +15,7 @@ size_ratio = 1.0
 # Power and IR drop from random stripe traffic on all four lanes; the bench has no
 # run named workload, and its first run, the default, tests one unit
 [power]
-workload = "test=random,seed=1"
+workload = "test=random,seed=1,period_ns=1.0"
 
 [files]
 synth = "build/grade_1ghz/mmc_sched/synth/synth.v"
