@@ -38,14 +38,17 @@ check-placed:
 	$(MAKE) --no-print-directory -j 1 scan-shift SCAN_STAGE=place
 
 # lock, design description, bench runs and their coverage of each level,
-# and lock, design and bench of the release 1.1 ECO on its patched copies
+# lock, design and bench of the release 1.1 ECO on its patched copies, and
+# of every level of the 1 GHz grade (benches at period_ns=1.0)
 check-function: fail-count-sources
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$level.function || exit 1; \
 	done
-	$(SIGNOFF) run signoff/mmc_top_fail_count.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	  --out $(CHECK_OUT)/mmc_top_fail_count.function
+	for config in mmc_top_fail_count $(addsuffix _1ghz,$(LEVELS)); do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(CHECK_OUT)/$$config.function || exit 1; \
+	done
 
 # mutants drawn over each level's RTL and caught by its bench
 check-mutants:
@@ -65,6 +68,9 @@ check-early: $(foreach level,$(LEVELS),early-$(level))
 # ============================================================================
 
 SIGNOFF_OUT     := build/signoff
+# A release run adds --record, which writes each run's figures to
+# runs/signoff.csv
+SIGNOFF_FLAGS   ?=
 SIGNOFF_CONFIGS := $(LEVELS) mmc_top_fail_count
 SIGNOFF_SCRIPTS := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-final bist-final \
                    reset-x-final check-final check-sram-vias $(FC_SCRIPTS)
@@ -83,7 +89,7 @@ GRADE_1GHZ_SCRIPTS := $(addprefix 1ghz-,flat-timing macro-pins-mmc_chan macro-pi
 define signoff_runs
 	for level in $(1); do \
 	  rm -rf $(SIGNOFF_OUT)/$$level; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  status=$$?; verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT)/$$level.log | tail -1); \
 	  echo "$$level: $${verdict:-FAIL, no verdict} (exit $$status)" >> $(SIGNOFF_OUT)/$(3); \
