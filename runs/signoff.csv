@@ -11,6 +11,18 @@ mmc_chan,setup_slack_ns,0.027759
 mmc_chan,synth_cells,17241
 mmc_chan,timed_endpoints,27129
 mmc_chan,wire_length_um,127840
+mmc_chan_1ghz,cell_area_um2,3364.22
+mmc_chan_1ghz,core_area_um2,10306.3
+mmc_chan_1ghz,die_area_um2,10749.5
+mmc_chan_1ghz,excepted_endpoints,0
+mmc_chan_1ghz,exceptions,6
+mmc_chan_1ghz,hold_slack_ns,0.007259
+mmc_chan_1ghz,period_ns,1
+mmc_chan_1ghz,power_mw,33.8004
+mmc_chan_1ghz,setup_slack_ns,0.023902
+mmc_chan_1ghz,synth_cells,17519
+mmc_chan_1ghz,timed_endpoints,27129
+mmc_chan_1ghz,wire_length_um,128061
 mmc_sched,bench_stripe_latency_cycles,6
 mmc_sched,cell_area_um2,3345.47
 mmc_sched,core_area_um2,9626.53
@@ -24,6 +36,19 @@ mmc_sched,setup_slack_ns,0.042075
 mmc_sched,synth_cells,19866
 mmc_sched,timed_endpoints,29343
 mmc_sched,wire_length_um,142649
+mmc_sched_1ghz,bench_stripe_latency_cycles,6
+mmc_sched_1ghz,cell_area_um2,3352.07
+mmc_sched_1ghz,core_area_um2,9626.53
+mmc_sched_1ghz,die_area_um2,11779.7
+mmc_sched_1ghz,excepted_endpoints,0
+mmc_sched_1ghz,exceptions,6
+mmc_sched_1ghz,hold_slack_ns,0.00569
+mmc_sched_1ghz,period_ns,1
+mmc_sched_1ghz,power_mw,41.9898
+mmc_sched_1ghz,setup_slack_ns,0.025228
+mmc_sched_1ghz,synth_cells,19926
+mmc_sched_1ghz,timed_endpoints,29343
+mmc_sched_1ghz,wire_length_um,143640
 mmc_top,bench_bist_cycles,5135
 mmc_top,bench_playback_mbps,1391
 mmc_top,bench_record_mbps,1423
