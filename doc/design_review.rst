@@ -119,3 +119,33 @@ S6    A core reset clears everything that       medium    The session length and
       of the session.                                     kept in registers that only a reset of                                                    (signoff_third)
                                                           both domains clears.
 ====  ========================================  ========  ========================================  ==============================================  ======================
+
+3. Hazards of the 1 GHz speed grade
+===================================
+
+The 1 GHz speed grade (specification, section 8.5) keeps the design and its
+floorplan and shortens the core period by 10%. The hazards below are its
+own; each is covered by a run of the grade. "grade_1ghz" and "release_1_2"
+are run records in ``runs/``.
+
+====  ========================================  ========  ========================================  ==============================================  ======================
+Id    Failing case                              Severity  Fix                                       Covered by                                      Where it ran
+====  ========================================  ========  ========================================  ==============================================  ======================
+G1    Faster data paths with the 900 MHz clock  high      The trees stay LVT with the 900 MHz       The flat-timing script on the grade's final     release_1_2
+      trees miss hold at FF across the levels,            plan; hold is repaired at FF with LVT     layouts, every mode at SS and FF, with
+      or a faster tree breaks the 595 ps                  and RVT cells at the flow's 10 ps         insertion against 595 ps and skew against
+      insertion cap.                                      margin; SLVT only by named swaps with     100 ps; sign-off's slack and clocks checks of
+                                                          their hold kept.                          each level.
+G2    A partition's port budgets, set from      high      Level and PHY budgets are absolute and    Sign-off's slack, constrained and levels        grade_1ghz;
+      wire and skew, leave too little of the              stay; test budgets follow the period      checks of the grade's top on the grade's        release_1_2
+      1.000 ns cycle inside the tile, or the              (820 ps); the scan inputs take a least    partition views, and flat timing over all
+      top cannot meet them.                               delay of 30 ps that the top's shortest    levels.
+                                                          path gives.
+G3    The grade's power at 1 GHz raises static  medium    Same grid and bump sources as the 900     Sign-off's power and ir checks of each level    release_1_2
+      IR drop past 0.3% in a partition or 2.2%            MHz top; power from the benches run at    of the grade, from its benches at
+      at the top.                                         ``period_ns=1.0``.                        ``period_ns=1.0``.
+G4    At-speed BIST through the SRAM collars    medium    The collars' paths are timed in the       Sign-off's slack check in mode ``bist`` at      release_1_2
+      misses 1 GHz, so a BIST pass at speed               ``bist`` mode at 1.000 ns like the        1.000 ns; the BIST runs on all 24 macros of
+      proves nothing or fails in silicon.                 functional paths.                         the grade's final netlists; the macro-pin
+                                                                                                    report in ``bist`` mode.
+====  ========================================  ========  ========================================  ==============================================  ======================

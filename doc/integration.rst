@@ -491,6 +491,32 @@ since the ECO leaves the partitions as they are. The LEF, pins and outline of
 pins and arcs, since the added cells lie between internal registers. Its
 netlist, SPEF and GDS hold the 32 added cells and their wires.
 
+7.2 1 GHz grade views
+---------------------
+
+``make handoff-1ghz`` (and ``make handoff``) builds the views of the 1 GHz
+speed grade (specification, section 8.5) into ``build/grade_1ghz/handoff/``,
+one folder per level, with the same names as in the table above, written from
+the grade's own layouts (``build/grade_1ghz/LEVEL/eco/``) and read back by
+the same sessions. For the chip the grade differs from release 1.1 as
+follows.
+
+* Outline and pins: the same. The die (582.336 x 130.68 um), the tiles, the
+  macros and every pin of ``mmc_top.lef`` stand where those of release 1.0
+  stand, since the grade's floorplan is computed from the 900 MHz synthesis.
+  The layout inside the outline, the netlist and the parasitics are the
+  grade's own.
+* Clock: 1 GHz on ``clk`` in functional and BIST modes; ``pclk`` and scan
+  shift stay at 100 MHz. The clock plan is that of section 2.2 (registers at
+  480 ps, insertion at most 595 ps, skew at most 100 ps across the levels).
+* Timing models: the Liberty views of the grade are written at 1.000 ns, and
+  the SDC of each mode carry the 1 GHz clock and the test-port budget of 40%
+  of it (400 ps). The stream, PHY and APB budgets (445 ps, 555 ps, 4.5 ns)
+  are the same in ps.
+* Power: the grade's power comes from the benches run at 1.000 ns, and the
+  supply sources and grid are those of release 1.0; the figures stand in the
+  grade's release record (``release_1_2``).
+
 8. Estimates
 ============
 

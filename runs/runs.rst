@@ -69,6 +69,15 @@ ECO 8 flat     all levels  flat timing     +41.83 ps               0           -
 ECO 8 swap     all levels  flat timing     +41.83 ps               0           +0.38 ps  none          none   one LVT to RVT swap         fail_count_eco
 release 1.1    mmc_top     sign-off        +28.2 ps                0           +1.6 ps   100 tracks    2,792  ECO's top OPEN, 59d9182     release_1_1
 release 1.1    all levels  flat timing     +41.83 ps               0           +0.38 ps  none          none   insertion 492.5, skew 78.0  release_1_1
+1GHz P1        mmc_chan    ECO stage       -17.25 ps (ECO)         not read    +2.16 ps  none          none   900 MHz flow at 1000 ps     grade_1ghz
+1GHz P1        mmc_sched   ECO stage       +4.75 ps (ECO)          not read    -1.63 ps  none          none   after the ECO's repair      grade_1ghz
+1GHz P2        mmc_chan    ECO stage       +0.66 ps (ECO)          not read    -7.48 ps  none          none   repair price 10             grade_1ghz
+1GHz P3        mmc_chan    ECO stage       +23.19 ps (ECO)         0           +7.97 ps  3 tracks      0      scan-in least delay 30 ps   grade_1ghz
+1GHz P3        mmc_sched   ECO stage       +24.14 ps (ECO)         0           +5.15 ps  0             0      scan-in least delay 30 ps   grade_1ghz
+1GHz T1        mmc_top     ECO stage       +11.48 ps (ECO)         0           +4.47 ps  217 tracks    0      price 10 at the top         grade_1ghz
+1GHz T2        mmc_top     ECO stage       +23.78 ps (ECO)         0           +5.69 ps  110 tracks    0      default price at the top    grade_1ghz
+1GHz T3        mmc_top     ECO stage       +36.36 ps (ECO)         0           +7.47 ps  75 tracks     0      top density 0.27            grade_1ghz
+1GHz T3        all levels  flat timing     +44.81 ps               0           +5.34 ps  none          none   insertion 489.0, skew 68.8  grade_1ghz
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -117,4 +126,6 @@ fail_count_bench   the release 1.1 bench: checks in every run, the
                    ``fail_count`` run, its timed reads, time, mutants
 release_1_1        the release 1.1 run from a clean checkout: sign-off of
                    both releases, hand-off views and the ECO's release bars
+grade_1ghz         the 1 GHz speed grade: synthesis, three partition runs, three
+                   top runs, the causes and the fixes, flat timing
 =================  ==============================================================

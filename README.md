@@ -169,25 +169,32 @@ The checks that CI runs are one command:
 It runs the reference model's tests, the four-state reset check and the
 memory BIST on the RTL, `signoff run --only lock,design,bench,coverage` and
 `--only mutants` at every level, `--only lock,design,bench` on the release
-1.1 configuration with its patched copies, the placement of every level with
-its checks, the equivalence proof of the channel's placed netlist against its
-RTL, `signoff run --early` on every placed level, and the scan shift through
-every chain.
+1.1 configuration with its patched copies and on the three configurations
+of the 1 GHz grade (benches at `period_ns=1.0`), the placement of every
+level with its checks, the equivalence proof of the channel's placed netlist
+against its RTL, `signoff run --early` on every placed level, and the scan
+shift through every chain. CI leaves out the grade's layout, its coverage
+and mutants, and every check that needs a routed layout; `make signoff` runs
+those.
 
 The sign-off of the design is one command outside CI:
 
     make signoff
 
-It builds every level to GDS through its ECO stage and then the release 1.1
-ECO of the top, runs the `signoff` command on each level alone, the
-partitions first, and on the ECO's configuration, then the project's own
-scripts on the final layouts of both releases: flat timing, the macro-pin
-report, the scan shift and the memory BIST on the final netlists, the
-four-state reset check, the floorplan and scan-target check and the SRAM via
-check. It prints one summary line per configuration and per script, and
-fails if any failed. `make handoff` then writes the hand-off views of every
-level into `build/handoff/` (release 1.0) and `build/handoff-1.1/` (release
-1.1) and reads each back ([doc/integration.rst](doc/integration.rst),
+It builds every level to GDS through its ECO stage, then the release 1.1
+ECO of the top, then every level of the 1 GHz grade, runs the `signoff`
+command on each level alone, the partitions first, on the ECO's
+configuration and on the grade's three configurations, then the project's
+own scripts on the final layouts of every release: flat timing, the
+macro-pin report, the scan shift and the memory BIST on the final netlists,
+the four-state reset check, the floorplan and scan-target check (with the
+SLVT share) and the SRAM via check. It prints one summary line per
+configuration and per script, and fails if any failed; a release run adds
+`SIGNOFF_FLAGS=--record`, which writes the figures to `runs/signoff.csv`.
+`make signoff-1ghz` builds and judges the grade alone. `make handoff` then
+writes the hand-off views of every level into `build/handoff/` (release
+1.0), `build/handoff-1.1/` (release 1.1) and `build/grade_1ghz/handoff/`
+(release 1.2) and reads each back ([doc/integration.rst](doc/integration.rst),
 section 7).
 
 Single steps are targets of their own: `make final-LEVEL` (through the ECO
@@ -202,7 +209,11 @@ fail-count-sources` (the patched copies), `make fail-count` (the reference
 synthesis and the ECO), `make handoff-fail-count`, `make picture-fail-count`
 and `make fail-count-flat-timing`, `fail-count-scan-final`,
 `fail-count-bist-final`, `fail-count-reset-x-final` and
-`fail-count-check-final`.
+`fail-count-check-final`. For the 1 GHz grade (release 1.2): any target
+above with `GRADE=1ghz` (`make GRADE=1ghz final-mmc_top`, `make GRADE=1ghz
+flat-timing` and so on, under `build/grade_1ghz/`), `make grade-1ghz`
+(every level), `make handoff-1ghz`, and the grade's scripts as `make
+1ghz-flat-timing`, `1ghz-scan-final` and so on.
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS is signed off, and open items stand in `signoff/pending`. It also needs
