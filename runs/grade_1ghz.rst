@@ -71,7 +71,10 @@ path of the 1.0 top from a ``scan_in`` port to a partition scan input at FF
 is 36 ps (port buffer and wire to ``u_chan0/scan_in[3]``; the far tiles take
 322 to 384 ps), less a margin of 6 ps. Both partitions then meet every mode
 at both corners with no repair at the ECO stage. The top's hold check at
-the partition pins holds the top to the 30 ps through the partitions' views.
+the partition pins holds the top to the 30 ps through the partitions' views;
+on the grade's final top (T3) the shortest such path arrives 39 ps after the
+top's mean clock at FF (``u_chan0/scan_in[6]``; 334 to 409 ps at the other
+tiles), read in a scratch timing session on its extracted wires.
 
 3. Top
 ======
@@ -83,7 +86,7 @@ Run         Change                                         Setup (ps)      Hold 
 1.0         release 1.0 top at 1111 ps                     +45.0           +0.5         128 / 100       0
 T1          P3 partitions; price 10 at the top too         +11.48          +4.47        352 / 217       0
 T2          the repair's default price at the top          +23.78          +5.69        160 / 110       0
-T3          T2 with the top's placement density at 0.27    see below       see below    86 / 75         see below
+T3          T2 with the top's placement density at 0.27    +36.36          +7.47        86 / 75         0
             for 0.30
 ==========  =============================================  ==============  ===========  ==============  =========
 
@@ -103,4 +106,30 @@ the 1.0 top.
 
 T3. With the top's cells placed at a density of 0.27 the strip's cells
 spread, and global route ended at 86 tracks, 75 after repair, under the 1.0
-top's 128 and 100. T3 went on to detailed routing and the ECO stage.
+top's 128 and 100, with setup at global route no worse than T2's. T3 went on
+to detailed routing (no fault) and the ECO stage, which needed no repair:
++36.36 ps setup (``bist``; +36.96 ps in ``func``) and +7.47 ps hold at FF.
+T3 is the grade's top.
+
+4. Flat timing and sign-off of the grade
+========================================
+
+Flat timing over all levels on the final layouts (``make 1ghz-flat-timing``,
+33 s): setup +44.81 ps at SS, hold +5.34 ps at FF, insertion 489.0 ps
+(limit 595), skew 65.2 ps for setup and 68.8 ps for hold (limit 100), every
+mode at both corners.
+
+The first whole sign-off runs of the grade (``signoff run`` on each
+configuration, one at a time, at 12 cores) found two faults of the
+configurations, both mended before the release run: the partitions' power
+workloads named bench runs without ``period_ns=1.0`` (power and ir could not
+run), and a pending row for the bench fault named no check (the
+configuration was refused). With those mended, and runs recorded with
+``--record``: ``mmc_chan_1ghz`` SIGNOFF PASS (setup +23.9 ps, hold +7.3 ps),
+``mmc_sched_1ghz`` SIGNOFF PASS (+25.2 ps, +5.7 ps), ``mmc_top_1ghz`` SIGNOFF
+OPEN on drc alone (+56.7 ps, +7.0 ps; 2,370 markers of rule M4.W.3 in the
+deck's sampled windows). A scratch comparison put every one of the 2,370
+markers on an M4 supply stripe of an SRAM inside a partition, as the
+partitions' final DEFs place the 24 SRAMs; given a list with one marker
+moved off the stripes, it counted that one as off. The release run is
+record ``release_1_2``.
