@@ -561,9 +561,11 @@ partition scan input at FF was 36 ps on the 1.0 top (port buffer and wire to
 the partitions' timing views, holds the top to it, and flat timing checks the
 two levels together. At 900 MHz the least delay stays 0.
 
-Threshold voltages. Every layout run of the grade follows the plan below,
-which stood before the first run of the whole grade through its top; the
-shares reached stand in the grade's run record.
+Threshold voltages. Every layout run of the grade follows the plan below. It
+was written after the partitions' first two runs of the grade (record
+``grade_1ghz``, runs P1 and P2, which used it already) and before the first
+run of the whole grade through its top; the shares reached stand in the
+grade's release record (``release_1_2``): no SLVT cell at any level.
 
 - Synthesis maps to LVT and RVT, as at 900 MHz. At 1000 ps it met its layout
   estimate on both partitions with these two: the channel by 1 ps with
