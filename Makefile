@@ -138,10 +138,12 @@ $(GRADE_1GHZ_SCRIPTS): 1ghz-%:
 	$(GRADE_1GHZ) $*
 
 # Views of the grade in build/grade_1ghz/handoff, written and read back as
-# those of release 1.0; make handoff builds them with the others.
+# those of release 1.0; make handoff builds them with the others. The
+# grade's folders are named here, so that a call with another release's
+# folders on its command line (handoff-fail-count) cannot pass them on.
 handoff-1ghz: grade-1ghz
-	$(GRADE_1GHZ) handoff
+	$(GRADE_1GHZ) handoff HANDOFF_OUT=build/grade_1ghz/handoff HANDOFF_WORK=build/grade_1ghz
 
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(HANDOFF_WORK),build)
 handoff: handoff-1ghz
 endif
