@@ -78,6 +78,9 @@ release 1.1    all levels  flat timing     +41.83 ps               0           +
 1GHz T2        mmc_top     ECO stage       +23.78 ps (ECO)         0           +5.69 ps  110 tracks    0      default price at the top    grade_1ghz
 1GHz T3        mmc_top     ECO stage       +36.36 ps (ECO)         0           +7.47 ps  75 tracks     0      top density 0.27            grade_1ghz
 1GHz T3        all levels  flat timing     +44.81 ps               0           +5.34 ps  none          none   insertion 489.0, skew 68.8  grade_1ghz
+release 1.2    mmc_top     sign-off        +56.7 ps                0           +7.0 ps   75 tracks     2,370  grade top OPEN, 1cddc44     release_1_2
+release 1.2    mmc_chan    sign-off        +23.9 ps                0           +7.3 ps   3 tracks      0      PASS                        release_1_2
+release 1.2    mmc_sched   sign-off        +25.2 ps                0           +5.7 ps   0             0      PASS                        release_1_2
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -128,4 +131,7 @@ release_1_1        the release 1.1 run from a clean checkout: sign-off of
                    both releases, hand-off views and the ECO's release bars
 grade_1ghz         the 1 GHz speed grade: synthesis, three partition runs, three
                    top runs, the causes and the fixes, flat timing
+release_1_2        the release 1.2 run from a clean checkout: sign-off of all
+                   three releases, hand-off views, the grade's release bars,
+                   and the table of the two grades per level
 =================  ==============================================================

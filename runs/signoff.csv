@@ -1,16 +1,16 @@
 name,figure,value
-mmc_chan,cell_area_um2,3363.81
+mmc_chan,cell_area_um2,3303.32
 mmc_chan,core_area_um2,10306.3
 mmc_chan,die_area_um2,10749.5
 mmc_chan,excepted_endpoints,0
 mmc_chan,exceptions,6
-mmc_chan,hold_slack_ns,0.008125
+mmc_chan,hold_slack_ns,0.006903
 mmc_chan,period_ns,1.111
 mmc_chan,power_mw,31.9987
-mmc_chan,setup_slack_ns,0.027759
+mmc_chan,setup_slack_ns,0.031066
 mmc_chan,synth_cells,17241
 mmc_chan,timed_endpoints,27129
-mmc_chan,wire_length_um,127840
+mmc_chan,wire_length_um,129125
 mmc_chan_1ghz,cell_area_um2,3364.22
 mmc_chan_1ghz,core_area_um2,10306.3
 mmc_chan_1ghz,die_area_um2,10749.5
@@ -24,18 +24,18 @@ mmc_chan_1ghz,synth_cells,17519
 mmc_chan_1ghz,timed_endpoints,27129
 mmc_chan_1ghz,wire_length_um,128061
 mmc_sched,bench_stripe_latency_cycles,6
-mmc_sched,cell_area_um2,3345.47
+mmc_sched,cell_area_um2,3345.91
 mmc_sched,core_area_um2,9626.53
 mmc_sched,die_area_um2,11779.7
 mmc_sched,excepted_endpoints,0
 mmc_sched,exceptions,6
-mmc_sched,hold_slack_ns,0.00535
+mmc_sched,hold_slack_ns,0.006929
 mmc_sched,period_ns,1.111
-mmc_sched,power_mw,40.1595
-mmc_sched,setup_slack_ns,0.042075
+mmc_sched,power_mw,40.049
+mmc_sched,setup_slack_ns,0.048817
 mmc_sched,synth_cells,19866
 mmc_sched,timed_endpoints,29343
-mmc_sched,wire_length_um,142649
+mmc_sched,wire_length_um,143528
 mmc_sched_1ghz,bench_stripe_latency_cycles,6
 mmc_sched_1ghz,cell_area_um2,3352.07
 mmc_sched_1ghz,core_area_um2,9626.53
@@ -57,14 +57,30 @@ mmc_top,core_area_um2,71782.6
 mmc_top,die_area_um2,76099.7
 mmc_top,excepted_endpoints,516
 mmc_top,exceptions,27
-mmc_top,hold_slack_ns,0.007976
+mmc_top,hold_slack_ns,0.001802
 mmc_top,max_delays_ns,11.111
 mmc_top,period_ns,1.111
 mmc_top,power_mw,171.37
-mmc_top,setup_slack_ns,0.014064
-mmc_top,synth_cells,11596
+mmc_top,setup_slack_ns,0.027487
+mmc_top,synth_cells,11620
 mmc_top,timed_endpoints,30268
 mmc_top,wire_length_um,353704
+mmc_top_1ghz,bench_bist_cycles,5135
+mmc_top_1ghz,bench_playback_mbps,1546
+mmc_top_1ghz,bench_record_mbps,1581
+mmc_top_1ghz,cell_area_um2,2834.32
+mmc_top_1ghz,core_area_um2,71782.6
+mmc_top_1ghz,die_area_um2,76099.7
+mmc_top_1ghz,excepted_endpoints,516
+mmc_top_1ghz,exceptions,27
+mmc_top_1ghz,hold_slack_ns,0.00698
+mmc_top_1ghz,max_delays_ns,11
+mmc_top_1ghz,period_ns,1
+mmc_top_1ghz,power_mw,181.336
+mmc_top_1ghz,setup_slack_ns,0.056693
+mmc_top_1ghz,synth_cells,11617
+mmc_top_1ghz,timed_endpoints,30268
+mmc_top_1ghz,wire_length_um,370378
 mmc_top_fail_count,bench_bist_cycles,5135
 mmc_top_fail_count,bench_playback_mbps,1391
 mmc_top_fail_count,bench_record_mbps,1423
@@ -73,11 +89,11 @@ mmc_top_fail_count,core_area_um2,71782.6
 mmc_top_fail_count,die_area_um2,76099.7
 mmc_top_fail_count,excepted_endpoints,516
 mmc_top_fail_count,exceptions,27
-mmc_top_fail_count,hold_slack_ns,0.001804
+mmc_top_fail_count,hold_slack_ns,0.00163
 mmc_top_fail_count,max_delays_ns,11.111
 mmc_top_fail_count,period_ns,1.111
 mmc_top_fail_count,power_mw,171.371
-mmc_top_fail_count,setup_slack_ns,0.029769
+mmc_top_fail_count,setup_slack_ns,0.028191
 mmc_top_fail_count,synth_cells,11592
 mmc_top_fail_count,timed_endpoints,30268
-mmc_top_fail_count,wire_length_um,355431
+mmc_top_fail_count,wire_length_um,355721

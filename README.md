@@ -7,7 +7,8 @@ protects each sector with a BCH code that corrects 24 bits, and plays the
 stream back in order. A scheduler interleaves program, read and erase over
 eight dies per channel by their busy times, through a 1,024-entry bad-block
 and spare-die table. The block is built in ASAP7 for a 900 MHz core clock,
-with memory BIST and full scan. It has three levels: the top `mmc_top`, the
+with memory BIST and full scan, and in a 1 GHz speed grade of the same
+outline (release 1.2). It has three levels: the top `mmc_top`, the
 scheduler partition `mmc_sched` and the channel partition `mmc_chan`, which is
 placed four times.
 
@@ -159,6 +160,74 @@ listed below (record `release_1_1`).
 
 Open items of release 1.1 are those of release 1.0, with the flat hold
 figure above in place of 1.0's.
+
+## Release 1.2
+
+Release 1.2 is commit 1cddc44: a 1 GHz speed grade of release 1.1, as a
+drop-in for the chip with the same function, outline, pin positions, port
+budgets in ps and clock plan ([doc/spec.rst](doc/spec.rst), section 8.5;
+[doc/integration.rst](doc/integration.rst), section 7.2). It is an
+implementation of its own, beside releases 1.0 and 1.1, which stay as they
+are: the same SDC files with the core period as a setting (and a least
+delay of 30 ps on the partitions' scan inputs), synthesis of the patched
+release 1.1 copies at 1000 ps, the floorplan of release 1.0, and placement,
+clock trees, hold repair, routing and the ECO stage of its own, under
+`build/grade_1ghz/` (records `grade_1ghz` and `release_1_2`). Its sign-off
+configurations are `signoff/mmc_chan_1ghz.toml`, `signoff/mmc_sched_1ghz.toml`
+and `signoff/mmc_top_1ghz.toml`.
+
+From a clean checkout with an empty `build/`, `make signoff` (with
+`--record`), `make handoff` and `signoff run --release` on the grade's three
+configurations ran once each (record `release_1_2`), but `make handoff`,
+whose first call found a fault in the grade's hand-off rule, mended in
+1cddc44, and ran again. `make signoff` also rebuilt
+releases 1.0 and 1.1: every level's final DEF, netlist and SPEF and the
+ECO's are byte for byte those of their release runs.
+
+Signed off: the grade's partitions, `mmc_chan_1ghz` and `mmc_sched_1ghz`,
+each SIGNOFF PASS in `make signoff` and under the release bars.
+
+Not signed off: the grade's top, `mmc_top_1ghz`, OPEN in `make signoff` on
+the drc `tool:` row alone (2,370 markers of rule M4.W.3 in its sampled
+windows, every one on an SRAM M4 supply stripe inside a partition), and
+failing the release bars on that item alone. Every project script passes on
+the grade's final layouts: flat timing, the macro-pin reports, the scan
+shift and the BIST on all 24 macros on the final netlists, the four-state
+reset check, the floorplan and scan-target check with the SLVT share, and
+the SRAM via check, which stands in for the drc item. `make handoff` wrote
+and read back the grade's 20 views in `build/grade_1ghz/handoff/`.
+
+| Target at 1 GHz | Limit | Measured (record `release_1_2`) |
+|---|---|---|
+| Setup at SS, 5% OCV, 33 ps, core period 1.000 ns | slack 0 | sign-off: +23.9 ps chan, +25.2 ps sched, +56.7 ps top; flat: +44.81 ps |
+| Hold at FF, 8 ps, every mode | slack 0 | sign-off: +7.3 ps chan, +5.7 ps sched, +7.0 ps top; flat: +5.34 ps |
+| Clock insertion, flop or macro pin, both levels | at most 595 ps | 489.0 ps (flat timing) |
+| Skew over both levels | at most 100 ps | 68.8 ps (flat timing) |
+| Port budgets: stream, PHY, APB | 445 ps, 555 ps, 4.5 ns | the same in the SDC of every mode; test ports 400 ps (40%) |
+| SLVT share | at most 32%, per level and in all | 0% at every level and over the block's 124,200 standard cells (floorplan check) |
+| Static IR drop, top and partition | 2.2%, 0.3% | top 1.359%; channel 0.148%, scheduler 0.195% |
+| Scan chains | at most 450, inside one level | 358 chan, 381 sched, 404 top; shift passes on every chain |
+| BIST on 24 macros | at most 50,000 cycles | 5,135 in RTL and on the top's final netlists (5,133 on each partition's) |
+| Stripe command latency | at most 8 cycles | 6 |
+| Record and playback at `period_ns=1.0` | at least 1,200 MB/s | 1,581 and 1,546 MB/s (see the bench fault below) |
+| Cells in all, four channels (planned 122,000) | estimate | 114,592 placed (sign-off's count at each level), 6% under; 124,200 with taps and end caps |
+| Power (TT, bench workload, with partitions) | none | 181.3 mW (171.4 mW at 900 MHz) |
+
+Open items of release 1.2:
+
+- the grade top's drc `tool:` row above (2,370 markers);
+- a bench fault found in this job and kept, since the bench is locked
+  (`signoff/pending`, as a comment): the flash model paces its bus in core
+  cycles (ready in 10 of every 27), so at `period_ns=1.0` it models a
+  370 MB/s bus, not the flash part's 333 MB/s, and the record and playback
+  figures above count on buses 11% faster;
+- the partitions' scan inputs take a least delay of 30 ps from the top
+  (specification, section 8.5), which the top meets by its own layout and
+  which a change of the top must keep;
+- the open items of release 1.0 that the grade shares: 16 mutant survivors
+  with written arguments only, and SRAM figures that are estimates. The
+  grade's global route ends at 86 tracks of overflow (75 after repair),
+  under release 1.0's 128 and 100.
 
 ## Using the repository
 
