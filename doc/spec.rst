@@ -594,6 +594,101 @@ grade's release record (``release_1_2``): no SLVT cell at any level.
   the 900 MHz tree; the flat timing script measures hold at FF across the
   levels with insertion and skew.
 
+8.6 Spare cells
+---------------
+
+Release 1.3 is the 1 GHz grade of section 8.5 with spare cells at every
+level, so that a later fix can be made in metal alone once the base layers of
+a chip are made. Function, floorplan, pins, constraints, limits and the
+threshold-voltage plan are those of the grade. The release builds with
+``GRADE=1ghz_spares`` (flow/grade.mk); ``GRADE=1ghz`` still builds release
+1.2 without spares. The plan below was set before the first layout run of
+the release and written down during its placement step.
+
+Cluster. Every level places the same cluster of 13 RVT cells, the flavour
+of 73% to 87% of each level's cells at 1 GHz, in two rows of 3.24 um
+(1.75 um2). The kit has no multiplexer cell, so AO22 with the inverter serves
+as one.
+
+=========  ===============  ===============================================
+Name       Cell             Inputs at rest
+=========  ===============  ===============================================
+dffr       DFFASRHQNx1      D and CLK low, RESETN and SETN high (inactive)
+dff        DFFHQNx1         D and CLK low
+ao22       AO22x1           all low
+xor2       XOR2x1           all low
+aoi21      AOI21x1          all low
+oai21      OAI21x1          all low
+nand2      NAND2x1          all low
+nor2       NOR2x1           all low
+inv4       INVx4            low
+buf2       BUFx2            low
+inv1       INVx1            low
+tiehi      TIEHIx1          drives the cluster's high net
+tielo      TIELOx1          drives the cluster's low net
+=========  ===============  ===============================================
+
+Each cluster holds its own tie cells, so that a change disconnects an input
+from a net that serves only its cluster. Outputs are left unconnected.
+Instances are named ``spare_NN_KIND`` and the tie nets ``spare_NN_low`` and
+``spare_NN_high``, with NN the cluster's number, so an ECO script finds them
+by name.
+
+Count. Each level carries about 1.5% of its standard cells as spares,
+counted without taps on the grade's routed layouts (release 1.2), in whole
+clusters.
+
+==========  ==============  ========  ===========  ============
+Level       Cells, 1.2      Clusters  Spare cells  Share
+==========  ==============  ========  ===========  ============
+channel     19,193          22        286          1.49%
+scheduler   21,929          25        325          1.48%
+top         15,891          18        234          1.47%
+==========  ==============  ========  ===========  ============
+
+Over the block (four channels) this is 1,703 cells and 229 um2 of area. The
+channel's core then rises by 0.4% of its area, within its free area of about
+3,400 um2.
+
+Distribution. ``flow/spare_plan.py`` spreads a level's clusters over its
+free row area: the core less the macro and tile halos, the gaps between the
+top's tiles and a pin zone of 4.32 um along each core edge that carries
+pins, where the port buffers stand. It samples that area on a 1.08 um
+lattice, starts from the point nearest its centre, adds the point farthest
+from every cluster so far until the count is reached, and then moves each
+cluster to the middle of the points nearest it until none moves. Every
+standard cell must lie within 25 um of a cluster's centre. The top strip
+binds: its 18 clusters stand 31 um apart along the 16 um of the strip
+outside its pin zone, which leaves up to 20 um to the farthest row, and the
+partitions' 287 and 267 um2 of free area per cluster give about 12 um. The
+plan's own reach over the lattice is 14.1 um in the channel, 13.1 um in the
+scheduler and 18.9 um at the top. The top's south strip is a pin zone that
+holds only the PHY ports' buffers under the tiles, which no change of the
+top's logic reaches, and its distance is reported without a limit.
+
+Stage. The clusters are created after global placement, once the scan chains
+are stitched, so that no spare flip-flop joins a chain. Detailed placement
+legalizes them, and the placement step fixes them in place (FIRM) after its
+setup repair, so the clock tree, the routing and the ECO stage leave them
+where they are. Logic cells and ties are dont_touch, so that no repair sizes,
+buffers or removes them. The flip-flops are left free, because the tree
+builder stops at a dont_touch flip-flop; with a tied clock and no load they
+are no sink of the tree and no endpoint of a repair.
+
+Clock tree. A spare flip-flop is not part of the tree. A change that uses one
+connects its clock pin to the nearest leaf net of the tree in its clock
+domain, behind the same clock gate as the registers it joins, which adds one
+clock pin to that leaf and moves the leaf's arrival by its load alone. The
+change's sign-off then judges insertion (595 ps) and skew (100 ps) with the
+new sink, and its frozen table lists the clock tree under its exceptions.
+
+Checks. The floorplan and scan-target check counts each level's spares
+against the plan, their masters, their ties and free outputs, that none lies
+in a keep-out or a scan chain, and the largest distance from a standard cell
+to the nearest cluster's centre against 25 um. ``make handoff`` writes a
+list of the spares of each level (instance, cell, location) beside the
+release's views.
+
 9. Power
 ========
 
