@@ -39,7 +39,8 @@ check-placed:
 
 # lock, design description, bench runs and their coverage of each level,
 # lock, design and bench of the release 1.1 ECO on its patched copies, and
-# of every level of the 1 GHz grade (benches at period_ns=1.0)
+# of every level of the 1 GHz grade (benches at period_ns=1.0); lock and
+# design of release 1.3, whose RTL and bench are the grade's
 check-function: fail-count-sources
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
@@ -47,6 +48,10 @@ check-function: fail-count-sources
 	done
 	for config in mmc_top_fail_count $(addsuffix _1ghz,$(LEVELS)); do \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(CHECK_OUT)/$$config.function || exit 1; \
+	done
+	for config in $(addsuffix _1ghz_spares,$(LEVELS)); do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$config.function || exit 1; \
 	done
 
@@ -75,12 +80,17 @@ SIGNOFF_CONFIGS := $(LEVELS) mmc_top_fail_count
 SIGNOFF_SCRIPTS := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-final bist-final \
                    reset-x-final check-final check-sram-vias $(FC_SCRIPTS)
 
-# The 1 GHz speed grade (flow/grade.mk): its configurations, and the same
-# project scripts on its final layouts, each run as GRADE=1ghz.
-GRADE_1GHZ         := $(MAKE) --no-print-directory GRADE=1ghz
-GRADE_1GHZ_CONFIGS := $(addsuffix _1ghz,$(LEVELS))
-GRADE_1GHZ_SCRIPTS := $(addprefix 1ghz-,flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-final \
-                      bist-final reset-x-final check-final check-sram-vias)
+# The speed grades (flow/grade.mk): 1ghz is release 1.2, 1ghz_spares
+# release 1.3. Each has its configurations, and the same project scripts on
+# its final layouts, each run as GRADE=NAME.
+GRADE_SCRIPTS  := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-final bist-final \
+                  reset-x-final check-final check-sram-vias
+grade_configs   = $(addsuffix _$(1),$(LEVELS))
+grade_scripts   = $(addprefix $(1)-,$(GRADE_SCRIPTS))
+GRADE_1GHZ_CONFIGS := $(call grade_configs,1ghz)
+GRADE_1GHZ_SCRIPTS := $(call grade_scripts,1ghz)
+SPARES_CONFIGS     := $(call grade_configs,1ghz_spares)
+SPARES_SCRIPTS     := $(call grade_scripts,1ghz_spares)
 
 # $(call signoff_runs,CONFIGS,SCRIPTS): the command on each configuration,
 # partitions ahead of their top, whose levels check reads their runs, then
@@ -115,35 +125,38 @@ signoff:
 	$(call signoff_runs,$(SIGNOFF_CONFIGS) $(GRADE_1GHZ_CONFIGS),$(SIGNOFF_SCRIPTS) $(GRADE_1GHZ_SCRIPTS),summary.txt)
 
 # ============================================================================
-# 1 GHz speed grade
+# Speed grades
 # ============================================================================
 
-.PHONY: grade-1ghz signoff-1ghz handoff-1ghz $(GRADE_1GHZ_SCRIPTS)
+# A grade's floorplans take the 900 MHz synthesis of the partitions, and its
+# synthesis the patched copies of release 1.1. Both partitions build side by
+# side, each at NUM_CORES threads, then the top on their views. signoff-NAME
+# judges the grade alone, with a summary of its own beside the other runs
+# under build/signoff. Its views go to build/grade_NAME/handoff, written and
+# read back as those of release 1.0; the folders are named here, so that a
+# call with another release's folders on its command line
+# (handoff-fail-count) cannot pass them on.
+define grade_rules
+.PHONY: grade-$(1) signoff-$(1) handoff-$(1) $(call grade_scripts,$(1))
 
-# The grade's floorplans take the 900 MHz synthesis of the partitions, and
-# its synthesis the patched copies of release 1.1. Both partitions build side
-# by side, each at NUM_CORES threads, then the top on their views.
-grade-1ghz:
-	$(MAKE) --no-print-directory synth-mmc_chan synth-mmc_sched fail-count-sources
-	$(GRADE_1GHZ) -j 2 final-mmc_chan final-mmc_sched
-	$(GRADE_1GHZ) final-mmc_top
+grade-$(1):
+	$$(MAKE) --no-print-directory synth-mmc_chan synth-mmc_sched fail-count-sources
+	$$(MAKE) --no-print-directory GRADE=$(1) -j 2 final-mmc_chan final-mmc_sched
+	$$(MAKE) --no-print-directory GRADE=$(1) final-mmc_top
 
-# The grade alone: its build, its three configurations and its scripts,
-# with a summary of its own beside the other runs under build/signoff
-signoff-1ghz: grade-1ghz
-	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/summary-1ghz.txt
-	$(call signoff_runs,$(GRADE_1GHZ_CONFIGS),$(GRADE_1GHZ_SCRIPTS),summary-1ghz.txt)
+signoff-$(1): grade-$(1)
+	mkdir -p $$(SIGNOFF_OUT) && rm -f $$(SIGNOFF_OUT)/summary-$(1).txt
+	$$(call signoff_runs,$(call grade_configs,$(1)),$(call grade_scripts,$(1)),summary-$(1).txt)
 
-$(GRADE_1GHZ_SCRIPTS): 1ghz-%:
-	$(GRADE_1GHZ) $*
+$(call grade_scripts,$(1)): $(1)-%:
+	$$(MAKE) --no-print-directory GRADE=$(1) $$*
 
-# Views of the grade in build/grade_1ghz/handoff, written and read back as
-# those of release 1.0; make handoff builds them with the others. The
-# grade's folders are named here, so that a call with another release's
-# folders on its command line (handoff-fail-count) cannot pass them on.
-handoff-1ghz: grade-1ghz
-	$(GRADE_1GHZ) handoff HANDOFF_OUT=build/grade_1ghz/handoff HANDOFF_WORK=build/grade_1ghz
+handoff-$(1): grade-$(1)
+	$$(MAKE) --no-print-directory GRADE=$(1) handoff HANDOFF_OUT=build/grade_$(1)/handoff HANDOFF_WORK=build/grade_$(1)
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 
 ifeq ($(GRADE)$(HANDOFF_WORK),build)
-handoff: handoff-1ghz
+handoff: $(foreach grade,$(GRADES),handoff-$(grade))
 endif

@@ -2,14 +2,17 @@
 # ============================================================================
 # check_floorplan.py : placed level against its floorplan and scan targets
 # ============================================================================
-"""check_floorplan.py LEVEL [--build BUILD] [--def FILE]
+"""check_floorplan.py LEVEL [--build BUILD] [--def FILE] [--spares PLAN]
 
 Reads the level's placed DEF (or the DEF given), its floorplan.json and its layout settings, and
 fails unless utilization, keep-outs, pin edges, macro places and orientation,
 scan chains, routing layers and the SLVT share hold. The top's SLVT share is
 also counted over the whole block, with each partition's DEF of the same
 stage (BUILD/BLOCK/eco/6_final.def with --def, else the placed one) once for
-each of its copies. Exit 1 on any fault, 2 if an input is missing.
+each of its copies. With a spare plan (spares.json of flow/spare_plan.py) it
+also counts the level's spare cells, their ties, places and chains, and the
+largest distance from a standard cell to the nearest cluster. Exit 1 on any
+fault, 2 if an input is missing.
 """
 
 import argparse
@@ -34,6 +37,8 @@ MAX_LAYER = {"mmc_chan": "M6", "mmc_sched": "M6", "mmc_top": "M7"}
 CHAIN_PARAMETER = {"mmc_chan": "SCAN_CHAINS_CHAN", "mmc_sched": "SCAN_CHAINS_SCHED", "mmc_top": "SCAN_CHAINS_TOP"}
 SUPPLY_PIN_LAYER = {"mmc_chan": "M6", "mmc_sched": "M6"}
 SLVT_SHARE_MOST = 0.32           # of the standard cells, per level and over the block
+SPARE_REACH_MOST = 25.0          # um from any standard cell to a cluster's centre
+SPARE_OUTPUTS = ("Y", "QN")
 VT_SUFFIX = {"_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_L": "LVT", "_ASAP7_75t_R": "RVT"}
 KIT = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
 
@@ -372,10 +377,106 @@ def check_scan(level, config_chains, components, pins, nets, exclude):
         fault(f"{len(missing)} scan flip-flops in no chain, such as {sorted(missing)[0]}")
     if len(chained) != len(set(chained)):
         fault("a flip-flop sits in two chains")
-    plain = [n for n, c in components.items() if re.match(r"DFFHQN", c["master"] or "")]
+    spares_chained = [f for f in chained if f.startswith("spare_")]
+    if spares_chained:
+        fault(f"{len(spares_chained)} spare flip-flops sit in scan chains, such as {spares_chained[0]}")
+    plain = [n for n, c in components.items() if re.match(r"DFFHQN", c["master"] or "") and not n.startswith("spare_")]
     for name in plain:
         if not re.search(exclude, name.replace("\\", "")):
             fault(f"{name} has no scan twin and is not a synchronizer stage")
+
+
+def check_spares(level, plan, spare_plan, components, nets, sizes):
+    """Every planned spare is there, on its own tie nets with its outputs
+    free, outside every keep-out, and every standard cell lies within reach
+    of a cluster. The top's south strip holds only the PHY ports' buffers
+    under the tiles, a pin zone, and its distance is noted apart."""
+    expected = {}
+    for cluster in spare_plan["clusters"]:
+        for cell in spare_plan["cells"]:
+            expected[f"spare_{cluster['index']:02d}_{cell['kind']}"] = (cluster["index"], cell)
+    found = {n: c for n, c in components.items() if n.startswith("spare_")}
+    missing = sorted(set(expected) - set(found))
+    extra = sorted(set(found) - set(expected))
+    if missing:
+        fault(f"{len(missing)} planned spare cells missing, such as {missing[0]}")
+    if extra:
+        fault(f"{len(extra)} spare cells not in the plan, such as {extra[0]}")
+    for name in sorted(set(found) & set(expected)):
+        if found[name]["master"] != expected[name][1]["master"]:
+            fault(f"{name} is {found[name]['master']}, planned {expected[name][1]['master']}")
+
+    net_of = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+    for name, (index, cell) in sorted(expected.items()):
+        if name not in found:
+            continue
+        kind = cell["kind"]
+        high = spare_plan["tied_high"].get(kind, [])
+        for pin in spare_plan["inputs"].get(kind, []):
+            want = f"spare_{index:02d}_{'high' if pin in high else 'low'}"
+            if net_of.get((name, pin)) != want:
+                fault(f"{name}/{pin} on {net_of.get((name, pin))}, not on {want}")
+        for pin in SPARE_OUTPUTS:
+            if (name, pin) in net_of:
+                fault(f"{name}/{pin} drives {net_of[(name, pin)]}")
+    for index in range(len(spare_plan["clusters"])):
+        for tie, pin in (("tielo", "L"), ("tiehi", "H")):
+            name = f"spare_{index:02d}_{tie}"
+            want = f"spare_{index:02d}_{'low' if tie == 'tielo' else 'high'}"
+            if name in found and net_of.get((name, pin)) != want:
+                fault(f"{name}/{pin} on {net_of.get((name, pin))}, not on {want}")
+
+    def box(comp):
+        width, height = sizes.get(comp["master"], (0.0, 0.0))
+        return comp["x"], comp["y"], comp["x"] + width, comp["y"] + height
+
+    for name, comp in sorted(found.items()):
+        x0, y0, x1, y1 = box(comp)
+        for zx0, zy0, zx1, zy1 in spare_plan["keepouts"]:
+            if x0 < zx1 - 0.001 and x1 > zx0 + 0.001 and y0 < zy1 - 0.001 and y1 > zy0 + 0.001:
+                fault(f"{name} lies in the keep-out ({zx0}, {zy0}, {zx1}, {zy1})")
+                break
+
+    centres = []
+    for cluster in spare_plan["clusters"]:
+        members = [box(comp) for n, comp in found.items() if n.startswith(f"spare_{cluster['index']:02d}_")]
+        if members:
+            centres.append((sum((b[0] + b[2]) / 2 for b in members) / len(members),
+                            sum((b[1] + b[3]) / 2 for b in members) / len(members)))
+    if not centres:
+        fault("no spare cluster placed")
+        return
+    south = min(b["y"] for b in plan["blocks"]) if plan.get("blocks") else None
+    reach = 0.0
+    south_reach = 0.0
+    farthest = None
+    counted = 0
+    for name, comp in components.items():
+        master = comp["master"] or ""
+        if (not master or name.startswith("spare_") or master.startswith(("fakeram", "mmc_", "TAPCELL", "FILLER", "DECAP"))):
+            continue
+        x0, y0, x1, y1 = box(comp)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
+        if south is not None and y1 <= south:
+            south_reach = max(south_reach, distance)
+            continue
+        counted += 1
+        if distance > reach:
+            reach, farthest = distance, name
+    standard = sum(1 for n, c in components.items()
+                   if c["master"] and not c["master"].startswith(("fakeram", "mmc_", "TAPCELL", "FILLER", "DECAP")))
+    notes.append(f"spares: {len(found)} cells in {len(centres)} clusters ({len(found) / standard:.2%} of "
+                 f"{standard} standard cells), planned {len(expected)}")
+    notes.append(f"spare reach: {reach:.2f} um at most over {counted} cells ({farthest}), plan {spare_plan['plan_reach_um']} um, "
+                 f"limit {SPARE_REACH_MOST} um")
+    if south is not None:
+        notes.append(f"spare reach of the south strip's port buffers (pin zone, not judged): {south_reach:.2f} um")
+    if reach > SPARE_REACH_MOST:
+        fault(f"{farthest} lies {reach:.2f} um from the nearest spare cluster, over {SPARE_REACH_MOST} um")
 
 
 def check_layers(level, pins, build, config):
@@ -420,6 +521,7 @@ def main():
     parser.add_argument("level", choices=sorted(MAX_LAYER))
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--spares")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -443,6 +545,10 @@ def main():
                config["SCAN_EXCLUDE_REGEX"].replace("$$", "$"))
     check_layers(args.level, pins, build, config)
     check_vt(args.level, components, build, args.def_file is not None)
+    if args.spares:
+        check_spares(args.level, plan, json.load(open(need(args.spares))), components, nets, sizes)
+    elif any(name.startswith("spare_") for name in components):
+        fault("spare cells placed, but no spare plan given")
 
     for line in notes:
         print(f"  {line}")

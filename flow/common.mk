@@ -32,7 +32,7 @@ export REMOVE_ABC_BUFFERS  = 0
 
 # Flip-flops named stage1 are the first stages of data synchronizers
 export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/hooks/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/post_global_place.tcl
 export SCAN_EXCLUDE_REGEX    = \.stage1(\[|\$$|$$)
 export SCAN_MAX_LENGTH       = 400
 export SCAN_LIMIT_LENGTH     = 450

@@ -39,7 +39,8 @@ save_stage = STAGE_ODB=$(call stage_results,$(1))/$(2).odb \
 
 # $(call run_flow,LEVEL,TARGETS,LOG)
 run_flow = $(call layout_flow,$(1),$(if $(GRADE_REPAIR_PRICE_$(1)),MMC_REPAIR_AREA_PER_PERIOD=$(GRADE_REPAIR_PRICE_$(1))) \
-  $(if $(GRADE_PLACE_DENSITY_$(1)),PLACE_DENSITY=$(GRADE_PLACE_DENSITY_$(1))) $(2)) \
+  $(if $(GRADE_PLACE_DENSITY_$(1)),PLACE_DENSITY=$(GRADE_PLACE_DENSITY_$(1))) \
+  $(if $(SPARE_CLUSTERS_$(1)),SPARE_PLAN=$(CURDIR)/$(B)/$(1)/spares/spares.tcl) $(2)) \
   > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
 # ============================================================================
@@ -113,6 +114,9 @@ level_routed_flow = $(if $($(1)_PARTITIONS),PARTITION_VIEWS=views)
 level_routed_libs_bc = $(KIT_LIBS_BC) $(foreach macro,$($(1)_MACROS),$(KIT_LIB_DIR)/$(macro).lib) \
   $(foreach block,$($(1)_PARTITIONS),$(B)/$(block)/views/$(block)_BC.lib)
 
+# The spare plan of a level that has one, for the floorplan check
+spare_check = $(if $(SPARE_CLUSTERS_$(1)),--spares $(B)/$(1)/spares/spares.json)
+
 eco_sdcs = $(foreach mode,$(ECO_MODES),constraints/$(1).$(mode).sdc)
 
 # $(call eco_session,LEVEL,ODB,SPEF,REPAIR,LOG NAME)
@@ -167,12 +171,15 @@ $(B)/$(1)/floorplan.done: $(B)/$(1)/floorplan.inputs
 
 $(B)/$(1)/place.inputs: $(B)/$(1)/floorplan.done FORCE
 	@$$(call stage_inputs,$$(call stage_results,$(1))/2_floorplan.odb flow/$(1)/config.mk $$(FLOW_COMMON) \
-	  $$(FLOW_HOOKS)/port_buffers.tcl $$(FLOW_HOOKS)/scan_stitch.tcl $$(FLOW_HOOKS)/place_repair.tcl \
-	  $$(FLOW_HOOKS)/save.tcl,$$(LAYOUT_DONT_USE), \
+	  $$(FLOW_HOOKS)/port_buffers.tcl $$(FLOW_HOOKS)/post_global_place.tcl $$(FLOW_HOOKS)/scan_stitch.tcl \
+	  $$(FLOW_HOOKS)/place_repair.tcl $$(FLOW_HOOKS)/save.tcl \
+	  $(if $(SPARE_CLUSTERS_$(1)),$(B)/$(1)/floorplan/floorplan.json flow/spare_plan.py $$(FLOW_HOOKS)/spares.tcl), \
+	  $$(LAYOUT_DONT_USE)$(if $(SPARE_CLUSTERS_$(1)), spare clusters $(SPARE_CLUSTERS_$(1))), \
 	  $$(call stage_results,$(1))/3_place.odb $(B)/$(1)/place/3_place.def)
 
 $(B)/$(1)/place.done: $(B)/$(1)/place.inputs
-	rm -rf $(B)/$(1)/place && mkdir -p $(B)/$(1)/place
+	rm -rf $(B)/$(1)/place $(B)/$(1)/spares && mkdir -p $(B)/$(1)/place
+	$(if $(SPARE_CLUSTERS_$(1)),$$(FLOW_PYTHON) flow/spare_plan.py $(1) $(B)/$(1)/spares --build $(B) --clusters $(SPARE_CLUSTERS_$(1)))
 	$$(call run_flow,$(1),do-place,$(B)/$(1)/place/flow.log)
 	$$(call save_stage,$(1),3_place,place)
 	echo $(B)/$(1)/place/3_place.def > $(B)/$(1)/early_input
@@ -183,7 +190,8 @@ $(B)/$(1)/place.done: $(B)/$(1)/place.inputs
 $(B)/$(1)/check.inputs: $(B)/$(1)/place.done FORCE
 	@$$(call stage_inputs,$$(call stage_results,$(1))/3_place.odb $(B)/$(1)/place/3_place.def \
 	  $(B)/$(1)/floorplan/floorplan.json constraints/$(1).flow.sdc flow/check_floorplan.py \
-	  flow/$(1)/config.mk $$(FLOW_COMMON) $$(FLOW_HOOKS)/checks.tcl $(call level_views,$(1),WC),, \
+	  flow/$(1)/config.mk $$(FLOW_COMMON) $$(FLOW_HOOKS)/checks.tcl $(call level_views,$(1),WC) \
+	  $(if $(SPARE_CLUSTERS_$(1)),$(B)/$(1)/spares/spares.json),, \
 	  $(B)/$(1)/check/checks.log)
 
 $(B)/$(1)/check.done: $(B)/$(1)/check.inputs
@@ -195,7 +203,7 @@ $(B)/$(1)/check.done: $(B)/$(1)/check.inputs
 	@grep -q "^CHECK done" $(B)/$(1)/check/checks.log
 	@! grep "^CHECK .* FAIL" $(B)/$(1)/check/checks.log
 	@! grep -i "warning.*\(not found\|matched nothing\|no match\)" $(B)/$(1)/check/checks.log
-	$$(FLOW_PYTHON) flow/check_floorplan.py $(1) --build $(B)
+	$$(FLOW_PYTHON) flow/check_floorplan.py $(1) --build $(B) $(call spare_check,$(1))
 	touch $$@
 
 # ---------------------------------------------------------------- equivalence of the placed netlist with the RTL
@@ -440,7 +448,7 @@ check-sram-vias: $(foreach level,$(mmc_top_PARTITIONS),$(B)/$(level)/eco.done)
 .PHONY: check-final
 check-final: $(foreach level,$(FLOW_LEVELS),$(B)/$(level)/eco.done)
 	$(foreach level,$(FLOW_LEVELS),$(FLOW_PYTHON) flow/check_floorplan.py $(level) --build $(B) \
-	  --def $(B)/$(level)/eco/6_final.def &&) true
+	  --def $(B)/$(level)/eco/6_final.def $(call spare_check,$(level)) &&) true
 
 # ============================================================================
 # Sign-off command on the placed layout

@@ -18,14 +18,16 @@
 # - Its floorplans are computed from the 900 MHz synthesis under build/, so
 #   that the outline, the tiles, the macros and the pins are those of 1.0.
 
-GRADES               := 1ghz
-GRADE_PERIOD_PS_1ghz := 1000
+GRADES                      := 1ghz 1ghz_spares
+GRADE_PERIOD_PS_1ghz        := 1000
+GRADE_PERIOD_PS_1ghz_spares := 1000
 
 # Least delay of the partitions' scan inputs in the grade (specification,
 # section 8.5): the top's shortest path from a scan_in port to a partition
 # scan input at the fast corner was 36 ps on the 1.0 top (u_chan0), less a
 # margin of 6 ps.
-GRADE_SCAN_IN_MIN_PS_1ghz := 30
+GRADE_SCAN_IN_MIN_PS_1ghz        := 30
+GRADE_SCAN_IN_MIN_PS_1ghz_spares := 30
 
 GRADE ?=
 ifneq ($(GRADE),)
@@ -45,8 +47,11 @@ endif
 
 FLOORPLAN_BUILD := build
 
-# Name of a level's sign-off configuration and design description in the grade
-GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+# Name of a level's sign-off configuration in the grade, and of its design
+# description: release 1.3 has the RTL and bench of the 1 GHz grade.
+GRADE_SUFFIX  := $(if $(GRADE),_$(GRADE))
+GRADE_DESIGN_1ghz_spares := 1ghz
+DESIGN_SUFFIX := $(if $(GRADE),_$(or $(GRADE_DESIGN_$(GRADE)),$(GRADE)))
 
 # RTL of releases 1.0 and 1.1 (the latter patched in copies), and the sources
 # of the build: the grade builds the patched copies.
@@ -70,3 +75,12 @@ GRADE_REPAIR_PRICE_mmc_top   ?=
 # at 0.27 the strip's cells spread and it ended at 86 and 75.
 GRADE_PLACE_DENSITY_mmc_top  := $(if $(GRADE),0.27)
 unexport MMC_REPAIR_AREA_PER_PERIOD
+
+# Release 1.3 is the grade with spare cells (GRADE=1ghz_spares, specification
+# section 8.6): clusters per level, about 1.5% of the level's standard cells
+# in 13-cell clusters. GRADE=1ghz builds release 1.2 without them.
+SPARE_GRADES            := 1ghz_spares
+SPARES                  := $(filter $(GRADE),$(SPARE_GRADES))
+SPARE_CLUSTERS_mmc_chan  := $(if $(SPARES),22)
+SPARE_CLUSTERS_mmc_sched := $(if $(SPARES),25)
+SPARE_CLUSTERS_mmc_top   := $(if $(SPARES),18)

@@ -24,6 +24,9 @@ handoff_log   = $(HANDOFF_WORK)/$(1)/handoff/$(2).log
 handoff_libs = $(KIT_LIBS_$(handoff_kit_$(2))) $(foreach macro,$($(1)_MACROS),$(KIT_LIB_DIR)/$(macro).lib) \
   $(foreach block,$($(1)_PARTITIONS),$(call handoff_view,$(block),_$(2).lib))
 
+# Spare plan of a level that carries spares (specification, section 8.6)
+handoff_spare_plan = $(B)/$(1)/spares/spares.json
+
 # SRAMs of the level and of its partitions, which the kit gives no layout
 handoff_macros = $(sort $($(1)_MACROS) $(foreach block,$($(1)_PARTITIONS),$($(block)_MACROS)))
 
@@ -97,7 +100,8 @@ $(HANDOFF_WORK)/%/handoff.inputs: FORCE
 	@$(call stage_inputs,$(foreach ext,odb v gds spef,$(call handoff_input,$*,$(ext))) \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/$*.$(mode).sdc) signoff/$*$(GRADE_SUFFIX).toml \
 	  $(HANDOFF_SCRIPTS) flow/handoff.mk flow/timing/parasitics.tcl tools/tools.mk \
-	  $(foreach block,$($*_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(block),_$(corner).lib))), \
+	  $(foreach block,$($*_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(block),_$(corner).lib))) \
+	  $(if $(SPARE_CLUSTERS_$*),$(call handoff_input,$*,def) $(call handoff_spare_plan,$*)), \
 	  $(HANDOFF_STAGE) $(KIT_LIBS_WC) $(KIT_LIBS_TC) $(KIT_LIBS_BC),$(call handoff_view,$*,.gds))
 
 $(HANDOFF_WORK)/%/handoff.done: $(HANDOFF_WORK)/%/handoff.inputs
@@ -112,6 +116,9 @@ $(HANDOFF_WORK)/%/handoff.done: $(HANDOFF_WORK)/%/handoff.inputs
 	grep -v set_driving_cell constraints/$*.func.sdc > $(HANDOFF_WORK)/$*/handoff/func_liberty.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$*,$(corner)))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$*,$(mode)))
+	$(if $(SPARE_CLUSTERS_$*),$(FLOW_PYTHON) flow/handoff/spares.py write --def $(call handoff_input,$*,def) \
+	  --plan $(call handoff_spare_plan,$*) --out $(call handoff_view,$*,_spares.csv) \
+	  > $(call handoff_log,$*,write_spares) 2>&1 || echo "$*: spare list not written")
 
 # read back
 	@echo "$*: GDS, LEF and Liberty read"
@@ -125,10 +132,13 @@ $(HANDOFF_WORK)/%/handoff.done: $(HANDOFF_WORK)/%/handoff.inputs
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_read_netlist,$*,$(corner)))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_read_sdc,$*,sdc,$(mode),$(call handoff_view,$*,.$(mode).sdc)))
 	$(if $($*_PARTITIONS),,$(foreach mode,$(HANDOFF_MODES),$(call handoff_read_sdc,$*,budgets,$(mode),$(call handoff_view,$*,.$(mode).budget.sdc))))
+	$(if $(SPARE_CLUSTERS_$*),$(FLOW_PYTHON) flow/handoff/spares.py read --list $(call handoff_view,$*,_spares.csv) \
+	  --plan $(call handoff_spare_plan,$*) --netlist $(call handoff_view,$*,.v) \
+	  > $(call handoff_log,$*,read_spares) 2>&1 || true)
 
 # one verdict a view
 	@$(FLOW_PYTHON) flow/handoff/summary.py --level $* --views $(HANDOFF_OUT)/$* --logs $(HANDOFF_WORK)/$*/handoff \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) $(if $($*_PARTITIONS),,--budgets) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) $(if $($*_PARTITIONS),,--budgets) $(if $(SPARE_CLUSTERS_$*),--spares) \
 	  > $(HANDOFF_WORK)/$*/handoff/summary.txt; status=$$?; cat $(HANDOFF_WORK)/$*/handoff/summary.txt; exit $$status
 	touch $@
 

@@ -8,7 +8,7 @@ VERIFY_OUT     := $(B)/verify
 VERIFY_MODELS  := tests/models/fakeram_256x64.sv tests/models/fakeram7_64x28.sv
 
 # $(call design_files,LEVEL): RTL files of the level's design description, in order
-design_files = $(VERIFY_PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)$(GRADE_SUFFIX).json
+design_files = $(VERIFY_PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)$(DESIGN_SUFFIX).json
 
 # ============================================================================
 # Cell models

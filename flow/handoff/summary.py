@@ -15,6 +15,7 @@ parser.add_argument("--logs", required=True, help="folder of the writing and rea
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--budgets", action="store_true", help="the level is a partition with port budgets")
+parser.add_argument("--spares", action="store_true", help="the level carries spare cells")
 args = parser.parse_args()
 
 level = args.level
@@ -41,7 +42,7 @@ def written(log):
 def session_log(view, key):
     if view == "budget_check":
         return f"budget_check_{key}.log"
-    if view in ("gds", "lef", "liberty"):
+    if view in ("gds", "lef", "liberty", "spares"):
         return f"read_{view}.log"
     return f"read_{'netlist' if view == 'spef' else view}_{key}.log"
 
@@ -92,6 +93,8 @@ if args.budgets:
     lines["budgets"] = judge([f"{level}.{mode}.budget.sdc" for mode in modes],
                              [("budget_check", mode) for mode in modes] + [("budgets", mode) for mode in modes],
                              [f"sdc_{mode}.log" for mode in modes])
+if args.spares:
+    lines["spares"] = judge([f"{level}_spares.csv"], [("spares", None)], ["write_spares.log"])
 
 # Pin counts of the LEF, the Liberty and the netlist agree
 counts = {}

@@ -11,3 +11,10 @@ utl::info FLW 30 "Placement violations after repair [check_placement -verbose]."
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# Spare cells keep their legalized places from here on
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
