@@ -113,16 +113,24 @@ define signoff_runs
 	! grep -q "FAIL\|ERROR\|exit [12]" $(SIGNOFF_OUT)/$(3)
 endef
 
-# Every level of release 1.0 is built to GDS through its ECO stage,
-# partitions first, then the release 1.1 ECO on its top, then the 1 GHz
-# grade. The command then judges every configuration, and the project's own
-# scripts run on the final layouts of every release.
+# The 1 GHz releases: each speed grade (release 1.2, then release 1.3 with
+# its spare cells) is built to GDS through its ECO stage, partitions first.
+# The command then judges every configuration, and the project's own scripts
+# run on the final layouts of every grade.
 signoff:
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-$(grade) &&) true
+	$(call signoff_runs,$(foreach grade,$(GRADES),$(call grade_configs,$(grade))),$(foreach grade,$(GRADES),$(call grade_scripts,$(grade))),summary.txt)
+
+# The 900 MHz releases: every level of release 1.0 through its ECO stage,
+# then the release 1.1 ECO on its top, judged in the same way beside the
+# 1 GHz runs, with a summary of their own.
+.PHONY: signoff-900
+signoff-900:
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/summary-900.txt
 	for level in $(LEVELS); do $(MAKE) --no-print-directory final-$$level || exit 1; done
 	$(MAKE) --no-print-directory fail-count
-	$(MAKE) --no-print-directory grade-1ghz
-	$(call signoff_runs,$(SIGNOFF_CONFIGS) $(GRADE_1GHZ_CONFIGS),$(SIGNOFF_SCRIPTS) $(GRADE_1GHZ_SCRIPTS),summary.txt)
+	$(call signoff_runs,$(SIGNOFF_CONFIGS),$(SIGNOFF_SCRIPTS),summary-900.txt)
 
 # ============================================================================
 # Speed grades

@@ -149,3 +149,44 @@ G4    At-speed BIST through the SRAM collars    medium    The collars' paths are
       proves nothing or fails in silicon.                 functional paths.                         the grade's final netlists; the macro-pin
                                                                                                     report in ``bist`` mode.
 ====  ========================================  ========  ========================================  ==============================================  ======================
+
+4. Hazards of spare cells and metal-only changes
+================================================
+
+Release 1.3 adds spare-cell clusters at every level (specification, section
+8.6), and a later fix is to be made on its routed database in metal alone.
+The hazards below are those of the spares and of such a change. "release_1_3"
+and "spares_1_3" are run records in ``runs/``. A row whose change is not yet
+made says so.
+
+====  ========================================  ========  ========================================  ==============================================  ======================
+Id    Failing case                              Severity  Fix                                       Covered by                                      Where it ran
+====  ========================================  ========  ========================================  ==============================================  ======================
+H1    A spare flip-flop stops the tree          high      Spare flip-flops are left free and        Sign-off's clocks check of each level and the   spares_1_3;
+      builder, or one that joins the tree                 clocked by their cluster's low tie, so    flat-timing script on the final layouts of      release_1_3
+      later breaks the 595 ps insertion cap               they are no sink; a change connects one   release 1.3 (insertion against 595 ps, skew
+      or the 100 ps skew.                                 to the nearest leaf behind the same       against 100 ps); for a change that uses a
+                                                          clock gate, and its sign-off judges the   spare flip-flop, the same on its layout.
+                                                          tree with the new sink.
+H2    Hold of a changed path cannot be mended   high      The change plans its hold slack at FF     The change's own sign-off (slack at FF in       not yet run (release
+      by new buffers, since no cell may be                from its synthesized cone before its      every mode) and flat timing over all levels.    1.4)
+      added.                                              first run; a spare buffer or inverter
+                                                          pair, or a longer route, mends a miss.
+H3    A spare input floats, or a tie cell       medium    Every input is on its own cluster's tie   The floorplan and scan-target check on each     spares_1_3;
+      serves cells outside its cluster, so a              net (high for the reset and set pins,     final layout (every tie, every input and free   release_1_3
+      change in one cluster upsets another.               low for the rest); outputs are left       output); sign-off's structure check (no
+                                                          unconnected.                              undriven net).
+H4    Spares read as unread logic or constant   medium    Spares carry no logic function: their     Sign-off's structure, equiv and rtl checks of   release_1_3
+      outputs, or extra registers, and make               outputs drive nothing and their           each level of release 1.3.
+      the structure or equivalence checks                 flip-flops have a constant clock.
+      fail, or hide a real fault.
+H5    A spare flip-flop enters a scan chain,    medium    Spares are created after the chains are   The floorplan and scan-target check (no spare   spares_1_3;
+      or a chain loses a flip-flop.                       stitched, and are plain flip-flops        in a chain, every scan flip-flop in one); the   release_1_3
+                                                          without a scan twin.                      scan shift script through every chain of the
+                                                                                                    final netlists.
+H6    Repair or legalization removes, sizes     medium    Logic spares and ties are dont_touch;     The floorplan and scan-target check's spare     spares_1_3;
+      or moves spares, so the plan's reach is             every spare is fixed (FIRM) after the     count and reach on each final layout.           release_1_3
+      lost.                                               placement step.
+H7    A metal-only change moves, resizes or     high      The change edits connections and wires    Sign-off's frozen check with ``base_layers``    not yet run (release
+      adds a cell, or changes fill.                       on the routed database alone.             kept, against the release 1.3 DEF.              1.4)
+====  ========================================  ========  ========================================  ==============================================  ======================

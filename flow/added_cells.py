@@ -37,6 +37,7 @@ STAGES = [
 # before the name rules, repeaters on scan port nets after the hold buffers.
 CLASSES = [
     ("synthesis logic", None, None, None),
+    ("spare cells", "name", r"^spare_\d+_", None),
     ("ties", "master", r"^TIE(HI|LO)", None),
     ("port buffers", "name", r"^(input|output)\d+$", None),
     ("scan AND gates", "name", r"^scan_out_gate_\d+$", None),

@@ -139,11 +139,17 @@ proc level_of {name} {
   return top
 }
 
-# Flip-flop and macro clock pins, without the clock gates
+# Flip-flop and macro clock pins, without the clock gates. Spare flip-flops
+# have their clocks tied low and are no sinks.
 set sinks {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_property $pin instance]
   if {[get_property $cell is_clock_gate]} continue
+  if {[llength [get_property $pin clocks]] == 0 && [regexp {(^|/)spare_[0-9]+_[a-z0-9]+$} [get_full_name $cell]]} {
+    incr spare_flops
+    continue
+  }
   set kind [expr {[string match $::env(FLAT_MACRO_MASTERS) [get_property $cell ref_name]] ? "macro" : "flop"}]
   set clock [get_name [lindex [get_property $pin clocks] 0]]
   lappend sinks [list $pin "[level_of [get_full_name $pin]] $kind $clock"]
@@ -151,6 +157,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 if {[llength $sinks] == 0} {
   error "no flip-flop or macro clock pin found"
 }
+result spare_flops_unclocked $spare_flops
 
 set latency [open $out/latency.rpt w]
 if {!$propagated} {

@@ -13,6 +13,7 @@ SINGLE = {
     "crossing_setup_wns", "crossing_setup_endpoints", "crossing_setup_failing",
     "crossing_hold_wns", "crossing_hold_endpoints", "crossing_hold_failing",
     "insertion_max", "skew_setup", "skew_hold", "crossing_skew_setup", "crossing_skew_hold",
+    "spare_flops_unclocked",
 }
 REPORTS = [
     "setup_ends.rpt", "setup_paths.rpt", "hold_ends.rpt", "hold_paths.rpt",
@@ -147,6 +148,7 @@ def main():
             crossing = ", ".join(f"{values['corner']} {values['mode']} setup {values['crossing_skew_setup']} "
                                  f"hold {values['crossing_skew_hold']}" for values in slow)
             lines.append(f"Skew of the worst paths between levels: {crossing}")
+        lines.append(f"Spare flip-flops, clocks tied low and no sinks: {values['spare_flops_unclocked']}")
 
     lines.append("")
     for fault in faults:
