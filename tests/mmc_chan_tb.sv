@@ -559,14 +559,15 @@ module mmc_chan_tb;
       end
     end
 
-    // Page transfers keep the bus busy: with the PHY's regular ready pattern
-    // a transfer may take at most 2% longer than its beats need.
+    // Page transfers keep the bus busy: with the PHY's regular ready pattern,
+    // one beat in each byte time of the part, a transfer may take at most 2%
+    // longer than its beats need.
     if (beat_index == 0) begin
       transfer_start = cycle;
     end
     if (beat_index == beat_total(op) - 1 && (op == CMD_READ_DATA || op == CMD_PROGRAM)) begin
       transfer_cycles = int'(cycle - transfer_start);
-      transfer_limit  = (beat_total(op) * 27 / 10) * 102 / 100 + 27;
+      transfer_limit  = int'(beat_total(op) * u_flash.BYTE_PS / 1000.0 / period_ns * 1.02) + 27;
       if (transfer_cycles > transfer_worst) begin
         transfer_worst = transfer_cycles;
       end
@@ -1534,12 +1535,12 @@ module mmc_chan_tb;
     endcase
     step(S_WAIT_IDLE);
 
-    // first reset, with the flash model at short busy times
+    // first reset, with the flash model at short busy times (ns)
     repeat (3) @(posedge clk);
-    u_flash.set_busy_time(-1, OP_READ,    300,  900);
-    u_flash.set_busy_time(-1, OP_PROGRAM, 800, 1600);
-    u_flash.set_busy_time(-1, OP_ERASE,   900, 2000);
-    u_flash.set_busy_time(-1, OP_RESET,   100,  300);
+    u_flash.set_busy_time(-1, OP_READ,     333, 1000);
+    u_flash.set_busy_time(-1, OP_PROGRAM,  889, 1778);
+    u_flash.set_busy_time(-1, OP_ERASE,   1000, 2222);
+    u_flash.set_busy_time(-1, OP_RESET,    111,  333);
     clock(10);
     @(negedge clk);
     rst_n = 1'b1;

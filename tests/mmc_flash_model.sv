@@ -24,6 +24,9 @@ module mmc_flash_model
   input  logic       flush
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // ================================================================ sizes and codes
   localparam int PAGE_BYTES   = 4320;
   localparam int BLOCK_PAGES  = 128;
@@ -50,6 +53,15 @@ module mmc_flash_model
 
   localparam longint FOREVER   = 64'd1 << 50;
 
+  // ================================================================ flash part
+  // The part moves one byte in 3.0 ns (333 MB/s). Its busy times are those
+  // of 600, 2,400, 4,000 and 200 cycles at 1.111 ns.
+  localparam longint BYTE_PS        = 3000;
+  localparam real    T_READ_NS      = 666.6;
+  localparam real    T_PROGRAM_NS   = 2666.4;
+  localparam real    T_ERASE_NS     = 4444.0;
+  localparam real    T_RESET_NS     = 222.2;
+
   typedef struct packed {
     longint     due;
     logic [1:0] kind;
@@ -63,8 +75,9 @@ module mmc_flash_model
   } byte_t;
 
   // ================================================================ controls
-  int  busy_min [DIES][4];
-  int  busy_max [DIES][4];
+  // busy times in ps
+  longint busy_min [DIES][4];
+  longint busy_max [DIES][4];
   bit  stuck    [DIES];
   bit  absent   [DIES];
   bit  flush_enable;
@@ -85,8 +98,9 @@ module mmc_flash_model
   int  reads_done;
 
   // ================================================================ state
+  real         period_ns;
+  longint      period_ps;
   longint      now;
-  int          ready_phase;
   bit          flush_seen;
   bit          waiting;
   beat_t       waiting_beat;
@@ -112,6 +126,7 @@ module mmc_flash_model
   // ================================================================ defaults
   initial begin
     int value;
+    real busy_ns;
     string text;
 
     flush_enable  = 1'b1;
@@ -126,16 +141,16 @@ module mmc_flash_model
     erases_done    = 0;
     reads_done     = 0;
     now            = 0;
-    ready_phase    = 0;
+
+    // The clock period is that of the bench, which takes the same plusarg
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = longint'(period_ns * 1000.0);
+    if (period_ps <= 0 || period_ps > BYTE_PS) begin
+      complain_bus($sformatf("clock period %0d ps outside 1 to %0d ps", period_ps, BYTE_PS));
+    end
+
     for (int d = 0; d < DIES; d++) begin
-      busy_min[d][OP_READ]    = 600;
-      busy_max[d][OP_READ]    = 600;
-      busy_min[d][OP_PROGRAM] = 2400;
-      busy_max[d][OP_PROGRAM] = 2400;
-      busy_min[d][OP_ERASE]   = 4000;
-      busy_max[d][OP_ERASE]   = 4000;
-      busy_min[d][OP_RESET]   = 200;
-      busy_max[d][OP_RESET]   = 200;
       stuck[d]         = 1'b0;
       absent[d]        = 1'b0;
       busy_until[d]    = 0;
@@ -157,8 +172,12 @@ module mmc_flash_model
     tx_ready   = 1'b0;
     rx_valid   = 1'b0;
     rx_byte    = 8'h00;
+    set_busy_time(-1, OP_READ,    T_READ_NS,    T_READ_NS);
+    set_busy_time(-1, OP_PROGRAM, T_PROGRAM_NS, T_PROGRAM_NS);
+    set_busy_time(-1, OP_ERASE,   T_ERASE_NS,   T_ERASE_NS);
+    set_busy_time(-1, OP_RESET,   T_RESET_NS,   T_RESET_NS);
 
-    // plusargs for every instance
+    // plusargs for every instance, busy times in ns
     if ($test$plusargs("phy_no_flush")) begin
       flush_enable = 1'b0;
     end
@@ -172,26 +191,31 @@ module mmc_flash_model
         ready_mode = READY_ALWAYS;
       end
     end
-    if ($value$plusargs("flash_t_read=%d", value)) begin
-      set_busy_time(-1, OP_READ, value, value);
+    if ($value$plusargs("flash_t_read=%f", busy_ns)) begin
+      set_busy_time(-1, OP_READ, busy_ns, busy_ns);
     end
-    if ($value$plusargs("flash_t_prog=%d", value)) begin
-      set_busy_time(-1, OP_PROGRAM, value, value);
+    if ($value$plusargs("flash_t_prog=%f", busy_ns)) begin
+      set_busy_time(-1, OP_PROGRAM, busy_ns, busy_ns);
     end
-    if ($value$plusargs("flash_t_erase=%d", value)) begin
-      set_busy_time(-1, OP_ERASE, value, value);
+    if ($value$plusargs("flash_t_erase=%f", busy_ns)) begin
+      set_busy_time(-1, OP_ERASE, busy_ns, busy_ns);
     end
-    if ($value$plusargs("flash_t_reset=%d", value)) begin
-      set_busy_time(-1, OP_RESET, value, value);
+    if ($value$plusargs("flash_t_reset=%f", busy_ns)) begin
+      set_busy_time(-1, OP_RESET, busy_ns, busy_ns);
     end
   end
 
   // ================================================================ control tasks
-  function automatic void set_busy_time(input int die, input int op, input int min_cycles, input int max_cycles);
+  // Busy times are given in ns and kept in ps.
+  function automatic void set_busy_time(input int die, input int op, input real min_ns, input real max_ns);
+    longint min_ps;
+    longint max_ps;
+    min_ps = longint'(min_ns * 1000.0);
+    max_ps = longint'(max_ns * 1000.0);
     for (int d = 0; d < DIES; d++) begin
       if (die < 0 || die == d) begin
-        busy_min[d][op] = min_cycles;
-        busy_max[d][op] = (max_cycles < min_cycles) ? min_cycles : max_cycles;
+        busy_min[d][op] = min_ps;
+        busy_max[d][op] = (max_ps < min_ps) ? min_ps : max_ps;
       end
     end
   endfunction
@@ -200,7 +224,7 @@ module mmc_flash_model
   // later one, a reset included.
   function automatic void set_stuck(input int die, input bit on);
     stuck[die] = on;
-    if (on && now < busy_until[die]) begin
+    if (on && now_ps() < busy_until[die]) begin
       busy_until[die] = FOREVER;
     end
   endfunction
@@ -311,8 +335,13 @@ module mmc_flash_model
   endfunction
 
   // ================================================================ die state
+  // Time is counted in ps from the model's own clock edges.
+  function automatic longint now_ps();
+    return now * period_ps;
+  endfunction
+
   function automatic bit die_busy(input int die);
-    return now < busy_until[die];
+    return now_ps() < busy_until[die];
   endfunction
 
   function automatic logic [7:0] status_now(input int die);
@@ -329,13 +358,22 @@ module mmc_flash_model
     if (stuck[die]) begin
       return FOREVER;
     end
-    return longint'($urandom_range(busy_max[die][op], busy_min[die][op]));
+    if (busy_max[die][op] == busy_min[die][op]) begin
+      return busy_min[die][op];
+    end
+    return busy_min[die][op] + longint'($urandom_range(32'(busy_max[die][op] - busy_min[die][op]), 0));
   endfunction
 
   function automatic void complain(input int die, input string text);
     errors++;
     $display("BENCH FAIL flash ch%0d die %0d: %s", CHANNEL, die, text);
     $error("flash ch%0d die %0d: %s", CHANNEL, die, text);
+  endfunction
+
+  function automatic void complain_bus(input string text);
+    errors++;
+    $display("BENCH FAIL flash ch%0d: %s", CHANNEL, text);
+    $error("flash ch%0d: %s", CHANNEL, text);
   endfunction
 
   function automatic int row_of(input int die);
@@ -387,7 +425,7 @@ module mmc_flash_model
           page_loaded[die] = 1'b1;
           ready_seen[die]  = 1'b0;
           out_mode[die]    = OUT_NONE;
-          busy_until[die]  = now + draw_busy(die, OP_READ);
+          busy_until[die]  = now_ps() + draw_busy(die, OP_READ);
           reads_done++;
         end
         seq_state[die] = SEQ_IDLE;
@@ -437,7 +475,7 @@ module mmc_flash_model
             programmed[key] = 1'b1;
           end
           ready_seen[die] = 1'b0;
-          busy_until[die] = now + draw_busy(die, OP_PROGRAM);
+          busy_until[die] = now_ps() + draw_busy(die, OP_PROGRAM);
           programs_done++;
         end
         seq_state[die] = SEQ_IDLE;
@@ -470,7 +508,7 @@ module mmc_flash_model
             end
           end
           ready_seen[die] = 1'b0;
-          busy_until[die] = now + draw_busy(die, OP_ERASE);
+          busy_until[die] = now_ps() + draw_busy(die, OP_ERASE);
           erases_done++;
         end
         seq_state[die] = SEQ_IDLE;
@@ -491,7 +529,7 @@ module mmc_flash_model
         page_loaded[die] = 1'b0;
         ready_seen[die]  = 1'b0;
         status_fail[die] = 1'b0;
-        busy_until[die]  = now + draw_busy(die, OP_RESET);
+        busy_until[die]  = now_ps() + draw_busy(die, OP_RESET);
       end
 
       default: begin
@@ -631,8 +669,10 @@ module mmc_flash_model
   endfunction
 
   // ================================================================ bus
-  function automatic bit pattern_ready(input int phase);
-    return ((phase + 1) * 10) / 27 != (phase * 10) / 27;
+  // In the pattern mode a slot ends at the edge after which a whole byte
+  // time of the part has passed, so the slots follow time at any period.
+  function automatic bit slot_ends(input longint edge_count);
+    return ((edge_count + 1) * period_ps) / BYTE_PS != (edge_count * period_ps) / BYTE_PS;
   endfunction
 
   always @(posedge clk) begin
@@ -680,11 +720,10 @@ module mmc_flash_model
       rx_byte  <= 8'h00;
     end
 
-    ready_phase = (ready_phase == 26) ? 0 : ready_phase + 1;
     case (ready_mode)
-      READY_RANDOM: tx_ready <= ($urandom_range(26, 0) < 10);
+      READY_RANDOM: tx_ready <= ($urandom_range(32'(BYTE_PS - 1), 0) < period_ps);
       READY_ALWAYS: tx_ready <= 1'b1;
-      default:      tx_ready <= pattern_ready(ready_phase);
+      default:      tx_ready <= slot_ends(now);
     endcase
   end
 

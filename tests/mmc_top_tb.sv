@@ -301,9 +301,12 @@ module mmc_top_tb;
   localparam int PHY_ALWAYS    = 2;
 
   // One page transfer on the flash bus at 333 MB/s, and with a PHY that
-  // takes a beat in every cycle (T in the run names)
-  localparam int T_BUS  = 11540;
-  localparam int T_FAST = 4300;
+  // takes a beat in every cycle (T in the run names). T_BUS is in cycles at
+  // 900 MHz and sets the watchdogs at every period, while the workload takes
+  // its busy times from T_BUS_NS.
+  localparam int  T_BUS    = 11540;
+  localparam int  T_FAST   = 4300;
+  localparam real T_BUS_NS = 12820.0;
 
   // One channel page through the codec, which is slower than that PHY
   localparam int T_CODEC = PAGE_CODEWORDS * BCH_CODE_BITS / BCH_BITS_PER_CYCLE;
@@ -330,11 +333,17 @@ module mmc_top_tb;
   endfunction
 
   // ================================================================ flash model access
+  // The bench gives busy times in cycles of clk, as it gives the busy-time
+  // registers, and the flash models take them in ns.
   task automatic flash_busy(int channel, int die, int op, int low, int high);
-    if (channel < 0 || channel == 0) flash0.set_busy_time(die, op, low, high);
-    if (channel < 0 || channel == 1) flash1.set_busy_time(die, op, low, high);
-    if (channel < 0 || channel == 2) flash2.set_busy_time(die, op, low, high);
-    if (channel < 0 || channel == 3) flash3.set_busy_time(die, op, low, high);
+    real low_ns;
+    real high_ns;
+    low_ns  = low * period_ns;
+    high_ns = high * period_ns;
+    if (channel < 0 || channel == 0) flash0.set_busy_time(die, op, low_ns, high_ns);
+    if (channel < 0 || channel == 1) flash1.set_busy_time(die, op, low_ns, high_ns);
+    if (channel < 0 || channel == 2) flash2.set_busy_time(die, op, low_ns, high_ns);
+    if (channel < 0 || channel == 3) flash3.set_busy_time(die, op, low_ns, high_ns);
   endtask
 
   task automatic flash_ready_mode(int mode);
@@ -919,6 +928,8 @@ module mmc_top_tb;
     longint      bad_sector;
     int          record_rate;
     int          playback_rate;
+    int          read_cycles;
+    int          program_cycles;
 
     seed       = 32'h5eed0001;
     start_page = 0;
@@ -926,11 +937,13 @@ module mmc_top_tb;
     words      = pages * STRIPE_WORDS;
 
     // Reads take a quarter of a page transfer and programs half of one
+    read_cycles    = int'(T_BUS_NS / 4.0 / period_ns);
+    program_cycles = int'(T_BUS_NS / 2.0 / period_ns);
     default_busy_registers();
-    flash_busy(-1, -1, FLASH_READ, T_BUS / 4, T_BUS / 4);
-    flash_busy(-1, -1, FLASH_PROGRAM, T_BUS / 2, T_BUS / 2);
-    t_read_ticks = T_BUS / 4 / 64;
-    t_prog_ticks = T_BUS / 2 / 64;
+    flash_busy(-1, -1, FLASH_READ, read_cycles, read_cycles);
+    flash_busy(-1, -1, FLASH_PROGRAM, program_cycles, program_cycles);
+    t_read_ticks = read_cycles / 64;
+    t_prog_ticks = program_cycles / 64;
     flash_ready_mode(PHY_PATTERN);
     map_pages(start_page, pages);
     expect_field(block_index(start_page), 0);
