@@ -212,6 +212,7 @@ module mmc_chan_tb;
   int  transfer_cycles;
   int  transfer_limit;
   int  transfer_worst;
+  int  pattern_pages;
 
   // ================================================================ progress
   longint last_progress;
@@ -570,6 +571,9 @@ module mmc_chan_tb;
       transfer_limit  = int'(beat_total(op) * u_flash.BYTE_PS / 1000.0 / period_ns * 1.02) + 27;
       if (transfer_cycles > transfer_worst) begin
         transfer_worst = transfer_cycles;
+      end
+      if (u_flash.ready_mode == 0) begin
+        pattern_pages++;
       end
       if (u_flash.ready_mode == 0 && transfer_cycles > transfer_limit) begin
         fail($sformatf("%s die %0d took %0d cycles for %0d beats, more than %0d", op_name(op), die,
@@ -1497,6 +1501,7 @@ module mmc_chan_tb;
     transfer_cycles  = 0;
     transfer_limit   = 0;
     transfer_worst   = 0;
+    pattern_pages    = 0;
     last_progress    = 0;
     last_status      = 8'h00;
     for (int d = 0; d < DIES; d++) begin
@@ -1552,6 +1557,16 @@ module mmc_chan_tb;
 
     if (u_flash.errors != 0) begin
       fail($sformatf("%0d flash model errors", u_flash.errors));
+    end
+
+    // A run with whole pages in the pattern mode must have measured the bus
+    if (pattern_pages > 0 && u_flash.rate_transfers == 0) begin
+      fail($sformatf("%0d page transfers in the pattern mode and no bus rate measured", pattern_pages));
+    end
+    if (u_flash.rate_transfers > 0) begin
+      $display("flash bus: %0d page transfers measured, %0.1f to %0.1f MB/s", u_flash.rate_transfers,
+               u_flash.rate_low_mbps, u_flash.rate_high_mbps);
+      $display("FIGURE flash_bus_mbps %0.1f", u_flash.rate_worst_mbps());
     end
     if (!idle() || wr_credits != 2) begin
       fail($sformatf("unfinished: %0d of %0d commands, %0d of %0d halves played, %0d half credits",

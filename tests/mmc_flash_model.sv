@@ -57,10 +57,18 @@ module mmc_flash_model
   // The part moves one byte in 3.0 ns (333 MB/s). Its busy times are those
   // of 600, 2,400, 4,000 and 200 cycles at 1.111 ns.
   localparam longint BYTE_PS        = 3000;
+  localparam real    PART_MBPS      = 1.0e6 / BYTE_PS;
   localparam real    T_READ_NS      = 666.6;
   localparam real    T_PROGRAM_NS   = 2666.4;
   localparam real    T_ERASE_NS     = 4444.0;
   localparam real    T_RESET_NS     = 222.2;
+
+  // ================================================================ bus rate check
+  // A burst is a run of pattern slots that the channel takes one after
+  // another. Over a burst as long as a page the bytes per ns are the bus
+  // rate, which must be the part's within 1%.
+  localparam int     RATE_BEATS     = 4096;
+  localparam real    RATE_TOLERANCE = 0.01;
 
   typedef struct packed {
     longint     due;
@@ -96,11 +104,17 @@ module mmc_flash_model
   int  programs_done;
   int  erases_done;
   int  reads_done;
+  int  rate_transfers;
+  real rate_low_mbps;
+  real rate_high_mbps;
 
   // ================================================================ state
   real         period_ns;
   longint      period_ps;
   longint      now;
+  int          burst_beats;
+  realtime     burst_first;
+  realtime     burst_last;
   bit          flush_seen;
   bit          waiting;
   beat_t       waiting_beat;
@@ -140,7 +154,13 @@ module mmc_flash_model
     programs_done  = 0;
     erases_done    = 0;
     reads_done     = 0;
+    rate_transfers = 0;
+    rate_low_mbps  = 0.0;
+    rate_high_mbps = 0.0;
     now            = 0;
+    burst_beats    = 0;
+    burst_first    = 0.0;
+    burst_last     = 0.0;
 
     // The clock period is that of the bench, which takes the same plusarg
     period_ns = 1.111;
@@ -675,8 +695,48 @@ module mmc_flash_model
     return ((edge_count + 1) * period_ps) / BYTE_PS != (edge_count * period_ps) / BYTE_PS;
   endfunction
 
+  function automatic void close_burst();
+    real rate;
+    if (burst_beats >= RATE_BEATS) begin
+      rate = real'(burst_beats - 1) * 1000.0 / (burst_last - burst_first);
+      if (rate_transfers == 0 || rate < rate_low_mbps) begin
+        rate_low_mbps = rate;
+      end
+      if (rate_transfers == 0 || rate > rate_high_mbps) begin
+        rate_high_mbps = rate;
+      end
+      rate_transfers++;
+      if (rate < PART_MBPS * (1.0 - RATE_TOLERANCE) || rate > PART_MBPS * (1.0 + RATE_TOLERANCE)) begin
+        complain_bus($sformatf("bus moved %0d bytes in %0.1f ns, %0.1f MB/s, outside %0.1f MB/s within 1%%",
+                               burst_beats, burst_last - burst_first, rate, PART_MBPS));
+      end
+    end
+    burst_beats = 0;
+  endfunction
+
+  // The measured rate farthest from the part's
+  function automatic real rate_worst_mbps();
+    if (PART_MBPS - rate_low_mbps > rate_high_mbps - PART_MBPS) begin
+      return rate_low_mbps;
+    end
+    return rate_high_mbps;
+  endfunction
+
   always @(posedge clk) begin
     now++;
+
+    // bus rate
+    if (ready_mode != READY_PATTERN) begin
+      burst_beats = 0;
+    end else if (tx_ready && tx_valid) begin
+      if (burst_beats == 0) begin
+        burst_first = $realtime;
+      end
+      burst_last = $realtime;
+      burst_beats++;
+    end else if (tx_ready) begin
+      close_burst();
+    end
 
     if (rx_valid && rx_ready) begin
       void'(rx_queue.pop_front());

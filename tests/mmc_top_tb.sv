@@ -434,6 +434,32 @@ module mmc_top_tb;
     return flash0.errors + flash1.errors + flash2.errors + flash3.errors;
   endfunction
 
+  // Bus rates that the flash models measured over whole page transfers in
+  // their pattern mode: the count, the least of the four and the rate
+  // farthest from the part's
+  function automatic int flash_rate_transfers();
+    int least;
+    least = flash0.rate_transfers;
+    if (flash1.rate_transfers < least) least = flash1.rate_transfers;
+    if (flash2.rate_transfers < least) least = flash2.rate_transfers;
+    if (flash3.rate_transfers < least) least = flash3.rate_transfers;
+    return least;
+  endfunction
+
+  function automatic real flash_rate_worst();
+    real low;
+    real high;
+    low  = flash0.rate_low_mbps;
+    high = flash0.rate_high_mbps;
+    if (flash1.rate_low_mbps < low) low = flash1.rate_low_mbps;
+    if (flash2.rate_low_mbps < low) low = flash2.rate_low_mbps;
+    if (flash3.rate_low_mbps < low) low = flash3.rate_low_mbps;
+    if (flash1.rate_high_mbps > high) high = flash1.rate_high_mbps;
+    if (flash2.rate_high_mbps > high) high = flash2.rate_high_mbps;
+    if (flash3.rate_high_mbps > high) high = flash3.rate_high_mbps;
+    return (flash0.PART_MBPS - low > high - flash0.PART_MBPS) ? low : high;
+  endfunction
+
   // ================================================================ monitor access
   function automatic int monitor_count(int channel, int command, int die);
     case (channel)
@@ -974,6 +1000,15 @@ module mmc_top_tb;
 
     $display("FIGURE record_mbps %0d", record_rate);
     $display("FIGURE playback_mbps %0d", playback_rate);
+
+    // Every flash model must have measured its bus over whole pages
+    $display("flash buses: %0d or more page transfers measured on each, %0.1f to %0.1f MB/s on channel 0",
+             flash_rate_transfers(), flash0.rate_low_mbps, flash0.rate_high_mbps);
+    if (flash_rate_transfers() == 0) begin
+      fail("workload: a flash model measured no page transfer on its bus");
+    end else begin
+      $display("FIGURE flash_bus_mbps %0.1f", flash_rate_worst());
+    end
     if (record_rate < 1200 || playback_rate < 1200) begin
       fail($sformatf("workload: record %0d MB/s and playback %0d MB/s, below 1200", record_rate, playback_rate));
     end
