@@ -81,6 +81,9 @@ release 1.1    all levels  flat timing     +41.83 ps               0           +
 release 1.2    mmc_top     sign-off        +56.7 ps                0           +7.0 ps   75 tracks     2,370  grade top OPEN, 1cddc44     release_1_2
 release 1.2    mmc_chan    sign-off        +23.9 ps                0           +7.3 ps   3 tracks      0      PASS                        release_1_2
 release 1.2    mmc_sched   sign-off        +25.2 ps                0           +5.7 ps   0             0      PASS                        release_1_2
+bus old 1GHz   mmc_top     RTL bench       none                    none        none      none          none   bus 370.4 MB/s, failed      flash_pacing
+bus 900 MHz    mmc_top     RTL bench       none                    none        none      none          none   1,423 and 1,392 MB/s        flash_pacing
+bus 1 GHz      mmc_top     RTL bench       none                    none        none      none          none   1,427 and 1,394 MB/s        flash_pacing
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -134,4 +137,7 @@ grade_1ghz         the 1 GHz speed grade: synthesis, three partition runs, three
 release_1_2        the release 1.2 run from a clean checkout: sign-off of all
                    three releases, hand-off views, the grade's release bars,
                    and the table of the two grades per level
+flash_pacing       the flash model's bus and busy times in ns, its bus rate
+                   check seen to fail on the old pacing, record and playback
+                   of both grades before and after
 =================  ==============================================================
