@@ -435,8 +435,8 @@ module mmc_top_tb;
   endfunction
 
   // Bus rates that the flash models measured over whole page transfers in
-  // their pattern mode: the count, the least of the four and the rate
-  // farthest from the part's
+  // their pattern mode: the fewest transfers that one model measured, and
+  // the rate farthest from the part's over all four
   function automatic int flash_rate_transfers();
     int least;
     least = flash0.rate_transfers;
