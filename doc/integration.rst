@@ -543,15 +543,16 @@ Release 1.2, the 1 GHz grade (record ``release_1_2``), shares the items
 below but for its own figures: its top carries the same ``tool:`` row
 (2,370 markers), its thinnest flat figure is a hold slack of +5.34 ps at FF,
 and its global route ends at 86 tracks of overflow (75 after repair). The
-grade adds two items of its own:
+grade adds an item of its own, and had a bench fault that is now mended:
 
 * The partitions' scan inputs take a least delay of 30 ps after the mean
   clock arrival (specification, section 8.5). The top's layout gives at
   least that, and a change of the top must keep it.
-* The bench's flash model paces its bus in core cycles, so the grade's
-  record and playback figures (1,581 and 1,546 MB/s) count on buses of
-  370 MB/s, 11% faster than the flash part's; the bench is locked and was
-  left as it is.
+* The bench's flash model paced its bus in core cycles, so the grade's
+  release figures for record and playback (1,581 and 1,546 MB/s) counted on
+  buses of 370 MB/s, 11% faster than the flash part's. The model now paces
+  its bus in ns and checks 333 MB/s within 1%, and the grade's figures are
+  1,427 and 1,394 MB/s (run record ``flash_pacing``).
 
 The items below are open at release 1.0, and at release 1.1, whose top
 carries the same ``tool:`` row (2,792 markers, record ``release_1_1``) and

@@ -161,8 +161,11 @@ it in the kit's model. The IR drop stays within 0.3% in each partition and
   locked: the flash model paces its bus in core cycles (ready in 10 of every
   27), so at ``period_ns=1.0`` it models a 370 MB/s bus, and the record and
   playback figures (1,581 and 1,546 MB/s) count on buses 11% faster than the
-  flash part's 333 MB/s. It stands in ``signoff/pending`` as a comment, since
-  no check fails on it.
+  flash part's 333 MB/s. It stood in ``signoff/pending`` as a comment, since
+  no check failed on it. It was mended after this release (record
+  ``flash_pacing``): the model paces its bus and busy times in ns and checks
+  a bus rate of 333 MB/s within 1%, and the grade's record and playback
+  figures are 1,427 and 1,394 MB/s.
 - The partitions' scan inputs take a least delay of 30 ps (specification,
   section 8.5), which the grade's top gives with 39 ps at its shortest path;
   a change of the top must keep it.

@@ -209,18 +209,20 @@ and read back the grade's 20 views in `build/grade_1ghz/handoff/`.
 | Scan chains | at most 450, inside one level | 358 chan, 381 sched, 404 top; shift passes on every chain |
 | BIST on 24 macros | at most 50,000 cycles | 5,135 in RTL and on the top's final netlists (5,133 on each partition's) |
 | Stripe command latency | at most 8 cycles | 6 |
-| Record and playback at `period_ns=1.0` | at least 1,200 MB/s | 1,581 and 1,546 MB/s (see the bench fault below) |
+| Record and playback at `period_ns=1.0` | at least 1,200 MB/s | 1,427 and 1,394 MB/s (record `flash_pacing`; the release run's 1,581 and 1,546 counted on a 370 MB/s bus, see below) |
 | Cells in all, four channels (planned 122,000) | estimate | 114,592 placed (sign-off's count at each level), 6% under; 124,200 with taps and end caps |
 | Power (TT, bench workload, with partitions) | none | 181.3 mW (171.4 mW at 900 MHz) |
 
 Open items of release 1.2:
 
 - the grade top's drc `tool:` row above (2,370 markers);
-- a bench fault found in this job and kept, since the bench is locked
-  (`signoff/pending`, as a comment): the flash model paces its bus in core
-  cycles (ready in 10 of every 27), so at `period_ns=1.0` it models a
-  370 MB/s bus, not the flash part's 333 MB/s, and the record and playback
-  figures above count on buses 11% faster;
+- a bench fault, mended after the release (record `flash_pacing`): the
+  flash model paced its bus in core cycles (ready in 10 of every 27), so at
+  `period_ns=1.0` it modelled a 370 MB/s bus, not the flash part's
+  333 MB/s, and the release run's record and playback figures (1,581 and
+  1,546 MB/s) counted on buses 11% faster. The model now paces its bus and
+  busy times in ns and fails any run whose measured bus rate is not
+  333 MB/s within 1%; the grade's figures are 1,427 and 1,394 MB/s;
 - the partitions' scan inputs take a least delay of 30 ps from the top
   (specification, section 8.5), which the top meets by its own layout and
   which a change of the top must keep;
