@@ -517,6 +517,33 @@ follows.
   supply sources and grid are those of release 1.0; the figures stand in the
   grade's release record (``release_1_2``).
 
+7.3 Release 1.3 views and spare cells
+-------------------------------------
+
+``make handoff-1ghz_spares`` (and ``make handoff``) builds the views of
+release 1.3, the 1 GHz grade with spare cells (specification, section 8.6),
+into ``build/grade_1ghz_spares/handoff/`` with the names of the table above,
+read back by the same sessions. Outline, pins, clocks, timing views and port
+budgets are those of the 1 GHz grade (section 7.2); the layout, netlist and
+parasitics are release 1.3's own. Each level's folder adds
+``LEVEL_spares.csv``, the list of its spare cells with instance, cell, lower
+left corner in um and orientation, written from the final DEF and read back
+against the plan and the netlist.
+
+The chip gains a route for a fix after its base layers are made. Every level
+carries the same cluster of 13 cells (two flip-flops, eleven gates and two
+ties) at about 1.5% of its standard cells: 286 cells in the channel, 325 in
+the scheduler and 234 at the top, 1,703 over the block. Every standard cell
+outside the top's south strip lies within 25 um of a cluster. A spare's
+inputs are tied to its own cluster's tie cells and its outputs are free, so a
+change rewires spares and metal alone and leaves every cell, the fill and
+the base layers as they are. Such a change is made on the routed database of
+the level, with the level's own sign-off and, inside a partition, the top
+judged again on the new partition views. The netlist of each level holds the
+spares, which the chip's own checks must accept: they drive nothing, their
+flip-flops have a tied clock and are no clock sinks, and none is in a scan
+chain.
+
 8. Estimates
 ============
 
