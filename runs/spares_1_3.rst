@@ -97,7 +97,9 @@ Configuration               Verdict
 ==========================  ================================================================
 mmc_chan_1ghz_spares        SIGNOFF PASS (28 passed), setup +18.8 ps, hold +7.3 ps
 mmc_sched_1ghz_spares       SIGNOFF PASS (28 passed), setup +25.8 ps, hold +4.5 ps
-mmc_top_1ghz_spares         slack alone (``--only slack``): setup +57.4 ps, hold +8.7 ps
+mmc_top_1ghz_spares         slack alone (``--only slack``): setup +57.4 ps, hold +8.7 ps; whole run
+                            (on the bench of release 1.2): 28 passed, drc failed on
+                            M4.W.3 alone (2,436 markers), before its ``tool:`` row was listed
 ==========================  ================================================================
 
 4. SRAM LEFs at the top
@@ -105,12 +107,21 @@ mmc_top_1ghz_spares         slack alone (``--only slack``): setup +57.4 ps, hold
 
 At the top, sign-off's drc flags rule M4.W.3 on the partitions' SRAM M4
 supply stripes (the ``tool:`` rows of ``signoff/pending``). The top's
-configuration names the SRAMs with their models alone. With the kit's LEF
-of each SRAM added to both entries, the drc check still flagged M4.W.3 in
-the sampled windows over the partitions' SRAMs (26 to 130 markers a window,
-as in release 1.2), so the markers do not come from the missing LEFs and
-the rows stand. Section 5 of record ``release_1_3`` gives the counts of
-both runs.
+configuration names the SRAMs with their models alone. Before the top's
+first whole run, a scratch copy of its configuration with the kit's LEF of
+each SRAM added to both entries ran drc alone (``--only drc``). The whole run
+then judged the same layout with the configuration as committed.
+
+==============================================  ==============  ================================
+Run                                             M4.W.3 markers  Windows with markers (sampled)
+==============================================  ==============  ================================
+configuration with the kit's SRAM LEFs, drc     2,436           36 of 166, the same windows
+configuration as committed, whole run           2,436           36 of 166
+==============================================  ==============  ================================
+
+Every window held the same number of markers in both runs (26, 78 or 130
+in each window that had any), so the markers do not come from the missing
+LEFs, and the ``tool:`` rows stand for every top, release 1.3's included.
 
 5. Not run
 ==========
