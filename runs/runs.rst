@@ -84,6 +84,11 @@ release 1.2    mmc_sched   sign-off        +25.2 ps                0           +
 bus old 1GHz   mmc_top     RTL bench       none                    none        none      none          none   bus 370.4 MB/s, failed      flash_pacing
 bus 900 MHz    mmc_top     RTL bench       none                    none        none      none          none   1,423 and 1,392 MB/s        flash_pacing
 bus 1 GHz      mmc_top     RTL bench       none                    none        none      none          none   1,427 and 1,394 MB/s        flash_pacing
+spares S1      mmc_chan    ECO stage       +17.94 ps (ECO)         0           +8.32 ps  2 tracks      0      286 spares, reach 16.1 um   spares_1_3
+spares S1      mmc_sched   ECO stage       +25.10 ps (ECO)         0           +4.91 ps  1 track       0      325 spares, reach 15.8 um   spares_1_3
+spares S1      mmc_top     ECO stage       +34.66 ps (ECO)         0           +0.95 ps  71 tracks     0      234 spares, reach 21.4 um   spares_1_3
+spares S1      all levels  flat timing     +43.19 ps               0           +5.26 ps  none          none   insertion 496.0, skew 75.5  spares_1_3
+SRAM LEFs     mmc_top     sign-off drc    none                    none        none      none          2,436  kit SRAM LEFs: unchanged    spares_1_3
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -140,4 +145,10 @@ release_1_2        the release 1.2 run from a clean checkout: sign-off of all
 flash_pacing       the flash model's bus and busy times in ns, its bus rate
                    check seen to fail on the old pacing, record and playback
                    of both grades before and after
+spares_1_3         the spare cells of release 1.3 on every level: plan against
+                   placement, the spare check seen to fail, timing and routing
+                   against release 1.2, the SRAM LEF trial of the top's drc
+release_1_3        the release 1.3 run from a clean checkout: sign-off of both
+                   1 GHz releases, hand-off views with the spare lists, the
+                   release bars, and the table of releases 1.2 and 1.3 per level
 =================  ==============================================================
