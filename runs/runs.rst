@@ -88,7 +88,7 @@ spares S1      mmc_chan    ECO stage       +17.94 ps (ECO)         0           +
 spares S1      mmc_sched   ECO stage       +25.10 ps (ECO)         0           +4.91 ps  1 track       0      325 spares, reach 15.8 um   spares_1_3
 spares S1      mmc_top     ECO stage       +34.66 ps (ECO)         0           +0.95 ps  71 tracks     0      234 spares, reach 21.4 um   spares_1_3
 spares S1      all levels  flat timing     +43.19 ps               0           +5.26 ps  none          none   insertion 496.0, skew 75.5  spares_1_3
-SRAM LEFs     mmc_top     sign-off drc    none                    none        none      none          2,436  kit SRAM LEFs: unchanged    spares_1_3
+SRAM LEFs      mmc_top     sign-off drc    none                    none        none      none          2,436  kit SRAM LEFs: unchanged    spares_1_3
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
