@@ -244,28 +244,42 @@ memory BIST on the RTL, `signoff run --only lock,design,bench,coverage` and
 of the 1 GHz grade (benches at `period_ns=1.0`), the placement of every
 level with its checks, the equivalence proof of the channel's placed netlist
 against its RTL, `signoff run --early` on every placed level, and the scan
-shift through every chain. CI leaves out the grade's layout, its coverage
-and mutants, and every check that needs a routed layout; `make signoff` runs
-those.
+shift through every chain. Release 1.3 has the RTL, bench and design
+descriptions of release 1.2, so CI runs only `--only lock,design` on its
+three configurations and leaves out its bench runs, which would repeat those
+of the grade. CI leaves out the grades' layouts, their coverage and mutants,
+and every check that needs a routed layout; `make signoff` and `make
+signoff-900` run those.
 
 The sign-off of the design is one command outside CI:
 
     make signoff
 
-It builds every level to GDS through its ECO stage, then the release 1.1
-ECO of the top, then every level of the 1 GHz grade, runs the `signoff`
-command on each level alone, the partitions first, on the ECO's
-configuration and on the grade's three configurations, then the project's
-own scripts on the final layouts of every release: flat timing, the
-macro-pin report, the scan shift and the memory BIST on the final netlists,
-the four-state reset check, the floorplan and scan-target check (with the
-SLVT share) and the SRAM via check. It prints one summary line per
+It builds every level of the two 1 GHz releases to GDS through their ECO
+stages (release 1.2 under `build/grade_1ghz/`, release 1.3 with its spare
+cells under `build/grade_1ghz_spares/`), runs the `signoff` command on each
+level alone, the partitions first, then the project's own scripts on the
+final layouts of both: flat timing, the macro-pin report, the scan shift and
+the memory BIST on the final netlists, the four-state reset check, the
+floorplan and scan-target check (with the SLVT share and, for release 1.3,
+the spare cells) and the SRAM via check. It prints one summary line per
 configuration and per script, and fails if any failed; a release run adds
 `SIGNOFF_FLAGS=--record`, which writes the figures to `runs/signoff.csv`.
-`make signoff-1ghz` builds and judges the grade alone. `make handoff` then
-writes the hand-off views of every level into `build/handoff/` (release
-1.0), `build/handoff-1.1/` (release 1.1) and `build/grade_1ghz/handoff/`
-(release 1.2) and reads each back ([doc/integration.rst](doc/integration.rst),
+The 900 MHz releases 1.0 and 1.1 are judged the same way by
+
+    make signoff-900
+
+which builds every level of release 1.0 and the release 1.1 ECO of its top,
+with a summary of its own (`build/signoff/summary-900.txt`). It has not
+been timed alone: the release 1.2 run, which built and judged releases 1.0,
+1.1 and 1.2 together, took 114 minutes, and releases 1.0 and 1.1 rebuilt
+byte for byte on the flow of release 1.3 in the working build (record
+`release_1_3`). `make signoff-1ghz` and `make signoff-1ghz_spares` build
+and judge one grade alone. `make handoff` then writes the hand-off views of
+every level into `build/handoff/` (release 1.0), `build/handoff-1.1/`
+(release 1.1), `build/grade_1ghz/handoff/` (release 1.2) and
+`build/grade_1ghz_spares/handoff/` (release 1.3, with each level's spare
+list) and reads each back ([doc/integration.rst](doc/integration.rst),
 section 7).
 
 Single steps are targets of their own: `make final-LEVEL` (through the ECO
@@ -280,11 +294,11 @@ fail-count-sources` (the patched copies), `make fail-count` (the reference
 synthesis and the ECO), `make handoff-fail-count`, `make picture-fail-count`
 and `make fail-count-flat-timing`, `fail-count-scan-final`,
 `fail-count-bist-final`, `fail-count-reset-x-final` and
-`fail-count-check-final`. For the 1 GHz grade (release 1.2): any target
-above with `GRADE=1ghz` (`make GRADE=1ghz final-mmc_top`, `make GRADE=1ghz
-flat-timing` and so on, under `build/grade_1ghz/`), `make grade-1ghz`
-(every level), `make handoff-1ghz`, and the grade's scripts as `make
-1ghz-flat-timing`, `1ghz-scan-final` and so on.
+`fail-count-check-final`. For the 1 GHz releases: any target above with
+`GRADE=1ghz` (release 1.2) or `GRADE=1ghz_spares` (release 1.3), for example
+`make GRADE=1ghz_spares final-mmc_top`, under `build/grade_NAME/`; `make
+grade-NAME` (every level), `make handoff-NAME`, and the scripts as `make
+NAME-flat-timing`, `NAME-scan-final` and so on.
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS is signed off, and open items stand in `signoff/pending`. It also needs
