@@ -581,6 +581,12 @@ grade adds an item of its own, and had a bench fault that is now mended:
   its bus in ns and checks 333 MB/s within 1%, and the grade's figures are
   1,427 and 1,394 MB/s (run record ``flash_pacing``).
 
+Release 1.3, the grade with spare cells (record ``release_1_3``), shares the
+items of release 1.2 but for its own figures: its top's ``tool:`` row counts
+2,436 markers, which the kit's SRAM LEFs leave as they are (record
+``spares_1_3``), its thinnest flat figure is a hold slack of +5.26 ps at FF,
+and its global route ends at 97 tracks of overflow (71 after repair).
+
 The items below are open at release 1.0, and at release 1.1, whose top
 carries the same ``tool:`` row (2,792 markers, record ``release_1_1``) and
 whose thinnest flat figure is a hold slack of +0.38 ps at FF on a scan path

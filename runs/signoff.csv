@@ -11,6 +11,7 @@ mmc_chan,setup_slack_ns,0.031066
 mmc_chan,synth_cells,17241
 mmc_chan,timed_endpoints,27129
 mmc_chan,wire_length_um,129125
+mmc_chan_1ghz,bench_flash_bus_mbps,333.3
 mmc_chan_1ghz,cell_area_um2,3364.22
 mmc_chan_1ghz,core_area_um2,10306.3
 mmc_chan_1ghz,die_area_um2,10749.5
@@ -18,11 +19,24 @@ mmc_chan_1ghz,excepted_endpoints,0
 mmc_chan_1ghz,exceptions,6
 mmc_chan_1ghz,hold_slack_ns,0.007259
 mmc_chan_1ghz,period_ns,1
-mmc_chan_1ghz,power_mw,33.8004
+mmc_chan_1ghz,power_mw,33.8006
 mmc_chan_1ghz,setup_slack_ns,0.023902
 mmc_chan_1ghz,synth_cells,17519
 mmc_chan_1ghz,timed_endpoints,27129
 mmc_chan_1ghz,wire_length_um,128061
+mmc_chan_1ghz_spares,bench_flash_bus_mbps,333.3
+mmc_chan_1ghz_spares,cell_area_um2,3388.86
+mmc_chan_1ghz_spares,core_area_um2,10306.3
+mmc_chan_1ghz_spares,die_area_um2,10749.5
+mmc_chan_1ghz_spares,excepted_endpoints,0
+mmc_chan_1ghz_spares,exceptions,6
+mmc_chan_1ghz_spares,hold_slack_ns,0.007347
+mmc_chan_1ghz_spares,period_ns,1
+mmc_chan_1ghz_spares,power_mw,33.7273
+mmc_chan_1ghz_spares,setup_slack_ns,0.0188
+mmc_chan_1ghz_spares,synth_cells,17519
+mmc_chan_1ghz_spares,timed_endpoints,27129
+mmc_chan_1ghz_spares,wire_length_um,129358
 mmc_sched,bench_stripe_latency_cycles,6
 mmc_sched,cell_area_um2,3345.91
 mmc_sched,core_area_um2,9626.53
@@ -49,6 +63,19 @@ mmc_sched_1ghz,setup_slack_ns,0.025228
 mmc_sched_1ghz,synth_cells,19926
 mmc_sched_1ghz,timed_endpoints,29343
 mmc_sched_1ghz,wire_length_um,143640
+mmc_sched_1ghz_spares,bench_stripe_latency_cycles,6
+mmc_sched_1ghz_spares,cell_area_um2,3407.26
+mmc_sched_1ghz_spares,core_area_um2,9626.53
+mmc_sched_1ghz_spares,die_area_um2,11779.7
+mmc_sched_1ghz_spares,excepted_endpoints,0
+mmc_sched_1ghz_spares,exceptions,6
+mmc_sched_1ghz_spares,hold_slack_ns,0.004499
+mmc_sched_1ghz_spares,period_ns,1
+mmc_sched_1ghz_spares,power_mw,41.9888
+mmc_sched_1ghz_spares,setup_slack_ns,0.025785
+mmc_sched_1ghz_spares,synth_cells,19926
+mmc_sched_1ghz_spares,timed_endpoints,29343
+mmc_sched_1ghz_spares,wire_length_um,144878
 mmc_top,bench_bist_cycles,5135
 mmc_top,bench_playback_mbps,1391
 mmc_top,bench_record_mbps,1423
@@ -66,8 +93,9 @@ mmc_top,synth_cells,11620
 mmc_top,timed_endpoints,30268
 mmc_top,wire_length_um,353704
 mmc_top_1ghz,bench_bist_cycles,5135
-mmc_top_1ghz,bench_playback_mbps,1546
-mmc_top_1ghz,bench_record_mbps,1581
+mmc_top_1ghz,bench_flash_bus_mbps,333.3
+mmc_top_1ghz,bench_playback_mbps,1394
+mmc_top_1ghz,bench_record_mbps,1427
 mmc_top_1ghz,cell_area_um2,2834.32
 mmc_top_1ghz,core_area_um2,71782.6
 mmc_top_1ghz,die_area_um2,76099.7
@@ -76,11 +104,28 @@ mmc_top_1ghz,exceptions,27
 mmc_top_1ghz,hold_slack_ns,0.00698
 mmc_top_1ghz,max_delays_ns,11
 mmc_top_1ghz,period_ns,1
-mmc_top_1ghz,power_mw,181.336
+mmc_top_1ghz,power_mw,181.313
 mmc_top_1ghz,setup_slack_ns,0.056693
 mmc_top_1ghz,synth_cells,11617
 mmc_top_1ghz,timed_endpoints,30268
 mmc_top_1ghz,wire_length_um,370378
+mmc_top_1ghz_spares,bench_bist_cycles,5135
+mmc_top_1ghz_spares,bench_flash_bus_mbps,333.3
+mmc_top_1ghz_spares,bench_playback_mbps,1394
+mmc_top_1ghz_spares,bench_record_mbps,1427
+mmc_top_1ghz_spares,cell_area_um2,2877.7
+mmc_top_1ghz_spares,core_area_um2,71782.6
+mmc_top_1ghz_spares,die_area_um2,76099.7
+mmc_top_1ghz_spares,excepted_endpoints,516
+mmc_top_1ghz_spares,exceptions,27
+mmc_top_1ghz_spares,hold_slack_ns,0.008746
+mmc_top_1ghz_spares,max_delays_ns,11
+mmc_top_1ghz_spares,period_ns,1
+mmc_top_1ghz_spares,power_mw,180.825
+mmc_top_1ghz_spares,setup_slack_ns,0.057414
+mmc_top_1ghz_spares,synth_cells,11596
+mmc_top_1ghz_spares,timed_endpoints,30268
+mmc_top_1ghz_spares,wire_length_um,362597
 mmc_top_fail_count,bench_bist_cycles,5135
 mmc_top_fail_count,bench_playback_mbps,1391
 mmc_top_fail_count,bench_record_mbps,1423

@@ -8,7 +8,8 @@ stream back in order. A scheduler interleaves program, read and erase over
 eight dies per channel by their busy times, through a 1,024-entry bad-block
 and spare-die table. The block is built in ASAP7 for a 900 MHz core clock,
 with memory BIST and full scan, and in a 1 GHz speed grade of the same
-outline (release 1.2). It has three levels: the top `mmc_top`, the
+outline (release 1.2), which release 1.3 gives spare cells for metal-only
+changes. It has three levels: the top `mmc_top`, the
 scheduler partition `mmc_sched` and the channel partition `mmc_chan`, which is
 placed four times.
 
@@ -230,6 +231,74 @@ Open items of release 1.2:
   with written arguments only, and SRAM figures that are estimates. The
   grade's global route ends at 86 tracks of overflow (75 after repair),
   under release 1.0's 128 and 100.
+
+## Release 1.3
+
+Release 1.3 is commit d95a380: the 1 GHz grade of release 1.2 with spare
+cells at every level, so that a fix can reach the block after a chip's base
+layers are made ([doc/spec.rst](doc/spec.rst), section 8.6;
+[doc/integration.rst](doc/integration.rst), section 7.3). Function,
+floorplan, pins, constraints, limits and threshold-voltage plan are those of
+release 1.2. Every level carries the same cluster of 13 RVT cells (two
+flip-flops, with and without asynchronous reset, nine gates and two ties),
+about 1.5% of its standard cells, placed after scan stitching and fixed
+after placement, with inputs tied and outputs free. It builds with
+`make GRADE=1ghz_spares` under `build/grade_1ghz_spares/` (records
+`spares_1_3` and `release_1_3`); `GRADE=1ghz` still builds release 1.2 byte
+for byte. Its sign-off configurations are
+`signoff/mmc_chan_1ghz_spares.toml`, `signoff/mmc_sched_1ghz_spares.toml`
+and `signoff/mmc_top_1ghz_spares.toml`.
+
+![Routed top of release 1.3 with its spare clusters marked in yellow](runs/pictures/mmc_top_1ghz_spares_readme.png)
+
+From a clean checkout with an empty `build/`, `make signoff` (with
+`--record`, 129 minutes), `make handoff-1ghz handoff-1ghz_spares` and
+`signoff run --release` on the three configurations ran once each (record
+`release_1_3`).
+
+Signed off: the partitions `mmc_chan_1ghz_spares` and
+`mmc_sched_1ghz_spares`, each SIGNOFF PASS in `make signoff` and under the
+release bars.
+
+Not signed off: the top `mmc_top_1ghz_spares`, OPEN in `make signoff` on the
+drc `tool:` row alone (2,436 markers of rule M4.W.3, as many with the kit's
+SRAM LEFs given to the configuration), and failing the release bars on that
+item alone. Every project script passes on the final layouts: flat timing,
+the macro-pin reports, the scan shift and the BIST on the final netlists,
+the four-state reset check, the floorplan and scan-target check with the
+SLVT share and the spares, and the SRAM via check. `make handoff` wrote and
+read back the 23 views of release 1.3 in `build/grade_1ghz_spares/handoff/`,
+the spare lists among them.
+
+| Target at 1 GHz | Limit | Measured (record `release_1_3`) |
+|---|---|---|
+| Setup at SS, 5% OCV, 33 ps, core period 1.000 ns | slack 0 | sign-off: +18.8 ps chan, +25.8 ps sched, +57.4 ps top; flat: +43.19 ps |
+| Hold at FF, 8 ps, every mode | slack 0 | sign-off: +7.3 ps chan, +4.5 ps sched, +8.7 ps top; flat: +5.26 ps |
+| Clock insertion, flop or macro pin, both levels | at most 595 ps | 496.0 ps (flat timing) |
+| Skew over both levels | at most 100 ps | 75.5 ps (flat timing) |
+| SLVT share | at most 32%, per level and in all | 0% at every level and over the block's 125,718 standard cells (floorplan check) |
+| Static IR drop, top and partition | 2.2%, 0.3% | top 1.359%; channel 0.168%, scheduler 0.195% |
+| Scan chains | at most 450, inside one level | 358 chan, 381 sched, 404 top, no spare in a chain; shift passes on every chain |
+| BIST on 24 macros | at most 50,000 cycles | 5,135 in RTL and on the top's final netlists |
+| Record and playback at `period_ns=1.0` | at least 1,200 MB/s | 1,427 and 1,394 MB/s |
+| Spare cells (plan: about 1.5% of each level's cells) | none | 286 chan, 325 sched, 234 top; 1,703 over the block (1.5%), 220 um2 |
+| Distance from a standard cell to a spare cluster | at most 25 um (specification, section 8.6) | 16.1 um chan, 15.8 um sched, 21.4 um top (the south strip's port buffers, a pin zone, 116.5 um) |
+| Cells in all, four channels (planned 122,000) | estimate | 116,110 placed (sign-off's count at each level), 5% under; 125,718 with taps and end caps |
+| Power (TT, bench workload, with partitions) | none | 180.8 mW (181.3 mW in release 1.2) |
+
+What the spares cost is listed per level in record `release_1_3`, section
+3: no target, 1.1% of cell area, and 5 ps of the channel's setup slack.
+
+Open items of release 1.3:
+
+- the top's drc `tool:` row above (2,436 markers);
+- the partitions' scan inputs take a least delay of 30 ps from the top,
+  which the top's layout gives and a change of the top must keep;
+- the open items of release 1.0 that the grade shares: 16 mutant survivors
+  with written arguments only, and SRAM figures that are estimates. The
+  top's global route ends at 97 tracks of overflow (71 after repair);
+- release 1.4, a metal-only fix on the routed release 1.3 database, is not
+  yet made.
 
 ## Using the repository
 
