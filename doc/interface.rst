@@ -323,10 +323,44 @@ A program that fails cannot be retried, since its buffer half has been
 refilled long before its status returns. The session goes on, and playback
 marks that page's sectors with ``m_axis_tuser``. A failed erase is reported
 before any program reaches the block, so firmware can remap the block first.
-A read that the core takes in the same cycle as a new report still returns the
-older head, and the new report stays in the queue if an entry is free in that
-cycle. The read removes its report only in the next cycle, so a report that
-meets the read of a full queue is lost.
+A read returns the head as it stands at the start of its execute cycle
+(section 2.6.1), and from release 1.4 it removes that report at the end of the
+same cycle. A report that enters in that cycle is taken behind the reports
+already held, and it finds the entry that the read frees, so a full queue
+keeps it. In releases 1.0 to 1.3 the read removed its report only in the next
+cycle, so a report that met the read of a full queue was lost, and
+``EVENTS.FAIL_LOST`` was set. Reports of one cycle enter in channel order, so
+of a group that meets the read of a full queue the lowest channel's report is
+the one kept.
+
+The outcome of each case that meets a ``FAIL_QUEUE`` read is listed below, for
+release 1.4 and for releases 1.0 to 1.3. Here the execute cycle is that of the
+read, k reports (1 to 4) enter in the cycle named, and n is the number of
+reports held at the start of the execute cycle.
+
+=============================  ======================================  ======================================
+Case                           Release 1.4                             Releases 1.0 to 1.3
+=============================  ======================================  ======================================
+k enter in the cycle before    the read returns the head, which the    as in 1.4
+the execute cycle              k reports do not change; those beyond
+                               16 are lost (``FAIL_LOST``)
+k enter in the execute cycle   the read returns and removes the older  the read returns and removes the older
+                               head; min(k, 17 - n) of the k are       head; min(k, 16 - n) of the k are
+                               held and the rest lost, so a full       held and the rest lost, so all k are
+                               queue keeps one of them                 lost at a full queue
+k enter in the cycle after     min(k, 17 - n) are held; the read's     min(k, 17 - n) are held; the removal
+the execute cycle              entry was freed a cycle before          frees its entry in this cycle
+The queue is empty at the      the read returns 0 and removes          as in 1.4
+execute cycle                  nothing; entering reports are held
+Core reset at the execute      the queue is emptied; the removal and   as in 1.4
+cycle                          entering reports are void
+APB reset abandons the read    the core carries the read out and       as in 1.4
+(section 3.2)                  removes its report, as above
+=============================  ======================================  ======================================
+
+Reads never meet each other, since the core carries out one access at a time.
+Where k reports find fewer entries than k, those of the lowest channels are
+held.
 
 2.6.1 Fill level (release 1.1)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -339,8 +373,9 @@ start of that cycle, after every change taken at an earlier edge.
 
 Up to four reports, one from each channel, enter the queue in one cycle and
 are counted together from the next cycle on. A ``FAIL_QUEUE`` read removes its
-report in the cycle after its own execute cycle, and the next access is
-carried out at least three cycles later. A ``STATUS`` read therefore never
+report at the end of its own execute cycle (release 1.4; in releases 1.1 to
+1.3, in the cycle after it), and the next access is carried out at least three
+cycles later. A ``STATUS`` read therefore never
 meets a removal in its execute cycle, and it counts the removal of every
 ``FAIL_QUEUE`` read before it. A ``FAIL_QUEUE`` read that follows a ``STATUS``
 read with ``FAIL_COUNT`` = n, with no core reset between them, returns a
@@ -358,6 +393,8 @@ k reports entered in the cycle before           ``FAIL_COUNT`` = n + k
 A ``FAIL_QUEUE`` read removed a report earlier  ``FAIL_COUNT`` = n, where n already lacks that report
 k reports enter in the cycle of that removal    the count moves once, by k - 1; the removal frees one
                                                 entry for them, so a full queue then takes one report
+                                                (from release 1.4 that cycle is the read's execute
+                                                cycle, before it the cycle after)
 A report is lost to a full queue                ``FAIL_COUNT`` = 16; a lost report is never counted, and
                                                 ``EVENTS.FAIL_LOST`` is set
 Core reset alone                                the queue is emptied on the edge at which the logic takes
@@ -502,7 +539,8 @@ core sets in the same cycle
 APB writes a busy time while a die        the running timer keeps its value; the next
 is busy                                   operation uses the new one
 APB reads ``FAIL_QUEUE`` while a report   the older head is returned and removed; the new
-enters it                                 report stays if an entry is free (section 2.6)
+enters it                                 report stays if an entry is free, or is freed by
+                                          the read in that cycle (release 1.4; section 2.6)
 APB reads ``STATUS`` while reports enter  as section 2.6.1 lists (release 1.1)
 or leave ``FAIL_QUEUE``
 APB writes ``TABLE_DATA`` while a stripe  lookups come first; whether a command that enters
