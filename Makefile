@@ -23,6 +23,7 @@ include flow/timing/timing.mk
 include flow/handoff.mk
 include flow/cells.mk
 include eco/fail_count/fail_count.mk
+include eco/queue_pop/queue_pop.mk
 include model/model.mk
 
 # ============================================================================

@@ -1,0 +1,115 @@
+# ============================================================================
+# queue_pop.mk : release 1.4 metal-only ECO, FAIL_QUEUE pop
+# ============================================================================
+
+# Release 1.4 changes the routed top of release 1.3 (GRADE=1ghz_spares) by
+# rewiring its spare cells and metal alone. The RTL and bench patches apply
+# to copies of the release 1.1 copies, the patched top is synthesized at the
+# grade's period as the reference of the equivalence check, and the ECO
+# script edits the top that the grade's ECO stage wrote.
+
+QP_DIR     := eco/queue_pop
+QP_BUILD   := build/mmc_top_queue_pop
+QP_GRADE   := 1ghz_spares
+QP_PATCHES := $(sort $(wildcard $(QP_DIR)/*.patch))
+QP_SOURCES  = $(patsubst rtl/%,$(QP_BUILD)/src/rtl/%,$(RTL_SOURCES))
+
+.PHONY: queue-pop-sources queue-pop-synth queue-pop
+
+queue-pop-sources: $(QP_BUILD)/src.done
+
+queue-pop-synth queue-pop:
+	$(MAKE) --no-print-directory GRADE=$(QP_GRADE) $@-grade
+
+# ---------------------------------------------------------------- patched copies
+
+$(QP_BUILD)/src.inputs: build/mmc_top_fail_count/src.done FORCE
+	@$(call stage_inputs,$(patsubst rtl/%,$(PATCHED_SRC)/rtl/%,$(RTL_SOURCES)) \
+	  $(sort $(wildcard $(PATCHED_SRC)/tests/*.sv $(PATCHED_SRC)/tests/models/*.sv)) $(QP_PATCHES),, \
+	  $(QP_BUILD)/src/rtl/mmc_regs.sv)
+
+$(QP_BUILD)/src.done: $(QP_BUILD)/src.inputs
+	rm -rf $(QP_BUILD)/src && mkdir -p $(QP_BUILD)
+	cp -r $(PATCHED_SRC) $(QP_BUILD)/src
+	for patch in $(QP_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(QP_BUILD)/src < $$patch || exit 1; done
+	touch $@
+
+ifeq ($(GRADE),$(QP_GRADE))
+
+.PHONY: queue-pop-synth-grade queue-pop-grade
+
+queue-pop-synth-grade: $(QP_BUILD)/synth.done
+queue-pop-grade: $(QP_BUILD)/eco.done
+
+# ---------------------------------------------------------------- reference netlist
+
+$(QP_BUILD)/synth.inputs: $(QP_BUILD)/src.done $(call level_views_ready,mmc_top) FORCE
+	@$(call stage_inputs,$(QP_SOURCES) constraints/mmc_top.flow.sdc $(SYNTH_SCRIPT) tools/tools.mk \
+	  $(call level_views,mmc_top,WC),$(SYNTH_LIBS) $(SYNTH_DONT_USE),$(QP_BUILD)/synth/synth.v)
+
+$(QP_BUILD)/synth.done: $(QP_BUILD)/synth.inputs
+	rm -rf $(QP_BUILD)/synth && mkdir -p $(QP_BUILD)/synth
+	$(call synthesize,mmc_top,$(QP_BUILD)/synth,constraints/mmc_top.flow.sdc,$(QP_SOURCES),$(call level_macro_libs,mmc_top),$(mmc_top_PARTITIONS))
+	@$(call synth_summary,$(QP_BUILD)/synth)
+	touch $@
+
+# ---------------------------------------------------------------- ECO on the routed top
+
+QP_START   := $(B)/mmc_top/eco
+QP_RESULTS := $(B)/mmc_top/orfs/results/asap7/mmc_top/queue_pop
+QP_OBJECTS := $(B)/mmc_top/orfs/objects/asap7/mmc_top/queue_pop
+qp_libs_wc  = $(KIT_LIBS_WC) $(call level_routed_libs,mmc_top)
+qp_libs_bc  = $(call level_routed_libs_bc,mmc_top)
+qp_modes    = $(foreach mode,$(ECO_MODES),$(mode) constraints/mmc_top.$(mode).sdc)
+
+# $(call qp_timing,ODB,SPEF,LABEL): every mode at both corners, and the
+# paths through the changed nets
+qp_timing = ECO_ODB=$(1) ECO_SPEF=$(2) ECO_REPAIR=0 ECO_LABEL=$(3) ECO_OUT=$(QP_BUILD)/eco \
+  ECO_RESULT=$(QP_RESULTS)/unused.odb ECO_MAX_LAYER=$(mmc_top_MAX_LAYER) $(ECO_MARGINS) \
+  ECO_LIBS_WC='$(qp_libs_wc)' ECO_LIBS_BC='$(qp_libs_bc)' ECO_MODES='$(qp_modes)' PLATFORM_DIR=$(KIT_DIR) \
+  $(call layout_tcl,$(FLOW_HOOKS)/eco.tcl,$(QP_BUILD)/eco/$(3).log) \
+  || { tail -20 $(QP_BUILD)/eco/$(3).log; exit 1; }; \
+  PATHS_ODB=$(1) PATHS_SPEF=$(2) PATHS_LABEL=$(3) PATHS_OUT=$(QP_BUILD)/eco \
+  ECO_LIBS_WC='$(qp_libs_wc)' ECO_LIBS_BC='$(qp_libs_bc)' ECO_MODES='$(qp_modes)' PLATFORM_DIR=$(KIT_DIR) \
+  $(call layout_tcl,$(QP_DIR)/paths.tcl,$(QP_BUILD)/eco/$(3).paths.log) \
+  || { tail -20 $(QP_BUILD)/eco/$(3).paths.log; exit 1; }
+
+$(QP_BUILD)/eco.inputs: $(B)/mmc_top/eco.done $(QP_BUILD)/synth.done FORCE
+	@$(call stage_inputs,$(QP_START)/6_final.odb $(QP_START)/6_final.spef $(QP_DIR)/eco.tcl $(QP_DIR)/paths.tcl \
+	  $(QP_DIR)/queue_pop.mk $(call eco_sdcs,mmc_top) flow/mmc_top/config.mk $(FLOW_COMMON) $(FLOW_HOOKS)/eco.tcl \
+	  $(FLOW_HOOKS)/final_rc.tcl $(FLOW_HOOKS)/route_report.tcl $(call level_routed_views,mmc_top) \
+	  $(foreach block,$(mmc_top_PARTITIONS),$(B)/$(block)/eco/6_final.gds),$(ECO_MARGINS), \
+	  $(QP_BUILD)/eco/6_final.gds $(QP_BUILD)/eco/6_final.def)
+
+# The edit writes the fill stage's database of a flow variant of its own,
+# whose final report and GDS steps then run as at every level's ECO stage.
+$(QP_BUILD)/eco.done: $(QP_BUILD)/eco.inputs
+	rm -rf $(QP_BUILD)/eco $(QP_RESULTS) $(QP_OBJECTS)
+	mkdir -p $(QP_BUILD)/eco $(QP_RESULTS)
+	cp -r $(call stage_objects,mmc_top) $(QP_OBJECTS)
+	$(call qp_timing,$(QP_START)/6_final.odb,$(QP_START)/6_final.spef,before)
+	QP_ODB=$(QP_START)/6_final.odb QP_RESULT=$(QP_RESULTS)/6_1_fill.odb QP_OUT=$(QP_BUILD)/eco \
+	  QP_MAX_LAYER=$(mmc_top_MAX_LAYER) \
+	  $(call layout_tcl,$(QP_DIR)/eco.tcl,$(QP_BUILD)/eco/edit.log) \
+	  || { tail -20 $(QP_BUILD)/eco/edit.log; exit 1; }
+	for sdc in 5_route 6_1_fill 6_final; do cp $(call stage_results,mmc_top)/5_route.sdc $(QP_RESULTS)/$$sdc.sdc; done
+	$(call run_flow,mmc_top,$(call level_routed_flow,mmc_top) FLOW_VARIANT=queue_pop do-6_report do-gds,$(QP_BUILD)/eco/flow.log)
+	STAGE_ODB=$(QP_RESULTS)/6_final.odb STAGE_DEF=$(QP_BUILD)/eco/6_final.def STAGE_NETLIST=$(QP_BUILD)/eco/6_final.v \
+	  $(call layout_tcl,$(FLOW_HOOKS)/save.tcl,$(QP_BUILD)/eco/save.log)
+	cp $(QP_RESULTS)/6_final.odb $(QP_RESULTS)/6_final.spef $(QP_RESULTS)/6_final.gds $(QP_RESULTS)/6_final.v $(QP_BUILD)/eco/
+	$(call qp_timing,$(QP_BUILD)/eco/6_final.odb,$(QP_BUILD)/eco/6_final.spef,after)
+	REPORT_ODB=$(QP_BUILD)/eco/6_final.odb REPORT_SDC=constraints/mmc_top.flow.sdc \
+	  REPORT_LIBS_WC='$(qp_libs_wc)' REPORT_LIBS_BC='$(qp_libs_bc)' \
+	  REPORT_SPEF=$(QP_BUILD)/eco/6_final.spef REPORT_OUT=$(QP_BUILD)/eco REPORT_DRC=$(QP_BUILD)/eco/route_drc.rpt \
+	  REPORT_GRT_LOG=$(B)/mmc_top/grt/flow.log REPORT_GRT_CONGESTION=$(B)/mmc_top/grt/congestion_post_recover_power.rpt \
+	  $(call clock_settings,mmc_top) PLATFORM_DIR=$(KIT_DIR) \
+	  $(call layout_tcl,$(FLOW_HOOKS)/route_report.tcl,$(QP_BUILD)/eco/report.log) \
+	  || { tail -20 $(QP_BUILD)/eco/report.log; exit 1; }
+	@grep -h "^QP " $(QP_BUILD)/eco/edit.log
+	@grep -h "^ECO\b" $(QP_BUILD)/eco/before.log $(QP_BUILD)/eco/after.log
+	@grep -h "^PATHS" $(QP_BUILD)/eco/before.paths.log $(QP_BUILD)/eco/after.paths.log
+	@grep "^FIGURE\|^CLOCK\|^CHECK" $(QP_BUILD)/eco/report.log
+	@! grep "^CHECK .* FAIL" $(QP_BUILD)/eco/report.log
+	touch $@
+
+endif
