@@ -2,7 +2,7 @@
 # ============================================================================
 # check_floorplan.py : placed level against its floorplan and scan targets
 # ============================================================================
-"""check_floorplan.py LEVEL [--build BUILD] [--def FILE] [--spares PLAN]
+"""check_floorplan.py LEVEL [--build BUILD] [--def FILE] [--spares PLAN [--used NAME,...]]
 
 Reads the level's placed DEF (or the DEF given), its floorplan.json and its layout settings, and
 fails unless utilization, keep-outs, pin edges, macro places and orientation,
@@ -386,11 +386,13 @@ def check_scan(level, config_chains, components, pins, nets, exclude):
             fault(f"{name} has no scan twin and is not a synchronizer stage")
 
 
-def check_spares(level, plan, spare_plan, components, nets, sizes):
+def check_spares(level, plan, spare_plan, components, nets, sizes, used=()):
     """Every planned spare is there, on its own tie nets with its outputs
     free, outside every keep-out, and every standard cell lies within reach
     of a cluster. The top's south strip holds only the PHY ports' buffers
-    under the tiles, a pin zone, and its distance is noted apart."""
+    under the tiles, a pin zone, and its distance is noted apart. Spares
+    that a metal-only change has used are named in used: they keep their
+    masters and places, and each must drive a net, in place of its ties."""
     expected = {}
     for cluster in spare_plan["clusters"]:
         for cell in spare_plan["cells"]:
@@ -410,8 +412,16 @@ def check_spares(level, plan, spare_plan, components, nets, sizes):
     for net, terms in nets.items():
         for inst, pin in terms:
             net_of[(inst, pin)] = net
+    unknown = sorted(set(used) - set(expected))
+    if unknown:
+        fault(f"{len(unknown)} used spares not in the plan, such as {unknown[0]}")
+    for name in sorted(set(used) & set(expected)):
+        if not any((name, pin) in net_of for pin in SPARE_OUTPUTS):
+            fault(f"{name} is listed as used but drives no net")
+    if used:
+        notes.append(f"spares used by a change: {len(used)} ({', '.join(sorted(used))})")
     for name, (index, cell) in sorted(expected.items()):
-        if name not in found:
+        if name not in found or name in used:
             continue
         kind = cell["kind"]
         high = spare_plan["tied_high"].get(kind, [])
@@ -522,6 +532,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--spares")
+    parser.add_argument("--used", default="")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -546,7 +557,10 @@ def main():
     check_layers(args.level, pins, build, config)
     check_vt(args.level, components, build, args.def_file is not None)
     if args.spares:
-        check_spares(args.level, plan, json.load(open(need(args.spares))), components, nets, sizes)
+        used = [name for name in args.used.split(",") if name]
+        check_spares(args.level, plan, json.load(open(need(args.spares))), components, nets, sizes, used)
+    elif args.used:
+        fault("used spares named without a spare plan")
     elif any(name.startswith("spare_") for name in components):
         fault("spare cells placed, but no spare plan given")
 

@@ -251,6 +251,9 @@ foreach iterm $pop_loads {
   $iterm connect $pop_next_n
 }
 
+set list [open $::env(QP_OUT)/spares_used.txt w]
+puts $list [join [lsort [lmap inst $used { $inst getName }]] ,]
+close $list
 foreach inst $used {
   $inst setDoNotTouch [dict get $held $inst]
   lassign [$inst getLocation] x y

@@ -113,3 +113,67 @@ $(QP_BUILD)/eco.done: $(QP_BUILD)/eco.inputs
 	touch $@
 
 endif
+
+# ============================================================================
+# Project scripts on the ECO's top
+# ============================================================================
+
+# The flat timing, scan, BIST, reset and floorplan runs of the grade take
+# the ECO's database in place of the top's, with outputs of their own. The
+# floorplan check names the spares that the ECO used. The partitions, their
+# macro-pin and SRAM via checks are those of release 1.3.
+QP_SCRIPT_VARS := GRADE=$(QP_GRADE) FINAL_DIR_mmc_top=$(QP_BUILD)/eco TIMING_BUILD=$(QP_BUILD)/ftiming \
+                  VERIFY_OUT=$(QP_BUILD)/verify
+QP_SCRIPTS     := queue-pop-flat-timing queue-pop-scan-final queue-pop-bist-final queue-pop-reset-x-final \
+                  queue-pop-check-final
+
+.PHONY: $(QP_SCRIPTS)
+$(QP_SCRIPTS): queue-pop-%:
+	$(MAKE) --no-print-directory GRADE=$(QP_GRADE) queue-pop-grade
+	$(MAKE) --no-print-directory $(QP_SCRIPT_VARS) $(if $(filter check-final,$*),queue-pop-check-grade,$*)
+
+queue-pop-check-grade:
+	$(FLOW_PYTHON) flow/check_floorplan.py mmc_top --build $(B) --def $(QP_BUILD)/eco/6_final.def \
+	  $(call spare_check,mmc_top) --used $$(cat $(QP_BUILD)/eco/spares_used.txt)
+
+# ============================================================================
+# Release 1.4 views
+# ============================================================================
+
+# The views of every level are written again into their own folders, the
+# top's from the ECO's database and the partitions' from those of release
+# 1.3, and read back as at every release.
+QP_HANDOFF := $(QP_BUILD)/handoff
+
+.PHONY: handoff-queue-pop
+handoff-queue-pop:
+	$(MAKE) --no-print-directory GRADE=$(QP_GRADE) queue-pop-grade
+	$(MAKE) --no-print-directory GRADE=$(QP_GRADE) handoff HANDOFF_OUT=$(QP_HANDOFF) HANDOFF_WORK=$(QP_BUILD) \
+	  FINAL_DIR_mmc_top=$(QP_BUILD)/eco
+
+ifeq ($(GRADE)$(HANDOFF_WORK),build)
+handoff: handoff-queue-pop
+endif
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The top's north strip around the change, before and after: the used
+# spares red, the other spares orange, the registers that the change reads
+# black, and the wires of every net that the ECO rerouted, one colour a layer
+QP_PICTURE_LEFS = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+QP_PICTURE_AREA := 118 106 172 126
+
+.PHONY: picture-queue-pop
+picture-queue-pop:
+	$(MAKE) --no-print-directory GRADE=$(QP_GRADE) queue-pop-grade
+	mkdir -p runs/pictures
+	for stage in before after; do \
+	  def=$$(test $$stage = before && echo build/grade_$(QP_GRADE)/mmc_top/eco/6_final.def || echo $(QP_BUILD)/eco/6_final.def); \
+	  QT_QPA_PLATFORM=offscreen $(GDS_TOOL) -z -nc -rx -r $(QP_DIR)/picture.py \
+	    -rd def=$$def -rd lefs='$(QP_PICTURE_LEFS)' -rd area='$(QP_PICTURE_AREA)' -rd width=1600 \
+	    -rd nets="$$(awk '/^QP net /{print $$3}' $(QP_BUILD)/eco/edit.log | tr '\n' ' ')" \
+	    -rd used="$$(tr ',' ' ' < $(QP_BUILD)/eco/spares_used.txt)" \
+	    -rd png=runs/pictures/mmc_top_queue_pop_$$stage.png || exit 1; \
+	done

@@ -1,14 +1,23 @@
 --- a/rtl/mmc_regs.sv
 +++ b/rtl/mmc_regs.sv
-@@ -115,6 +115,7 @@ module mmc_regs
+@@ -114,7 +114,7 @@ module mmc_regs
+   logic [REGISTERS-1:0]   select;
    logic                   access_error;
    logic                   write_strobe;
-   logic                   read_strobe;
+-  logic                   read_strobe;
 +  logic                   read_execute;
    logic                   tbl_ack_q;
    logic [15:0]            tbl_rdata_q;
    logic [31:0]            read_word [REGISTERS];
-@@ -267,18 +268,26 @@ module mmc_regs
+@@ -199,7 +199,6 @@ module mmc_regs
+   end
+ 
+   assign write_strobe = (state == ST_EXECUTE) && access_write && !access_error;
+-  assign read_strobe  = (state == ST_EXECUTE) && !access_write && !access_error;
+ 
+   // ================================================================ configuration
+   always_ff @(posedge clk) begin
+@@ -267,18 +266,26 @@ module mmc_regs
    end
  
    // ================================================================ session start and queue pop
