@@ -154,24 +154,25 @@ G4    At-speed BIST through the SRAM collars    medium    The collars' paths are
 ================================================
 
 Release 1.3 adds spare-cell clusters at every level (specification, section
-8.6), and a later fix is to be made on its routed database in metal alone.
-The hazards below are those of the spares and of such a change. "release_1_3"
-and "spares_1_3" are run records in ``runs/``. A row whose change is not yet
-made says so.
+8.6), and release 1.4 makes a fix on the top's routed database in metal
+alone (interface specification, section 2.6). The hazards below are those of
+the spares and of such a change. "release_1_3", "spares_1_3",
+"queue_pop_eco" and "release_1_4" are run records in ``runs/``.
 
 ====  ========================================  ========  ========================================  ==============================================  ======================
 Id    Failing case                              Severity  Fix                                       Covered by                                      Where it ran
 ====  ========================================  ========  ========================================  ==============================================  ======================
 H1    A spare flip-flop stops the tree          high      Spare flip-flops are left free and        Sign-off's clocks check of each level and the   spares_1_3;
-      builder, or one that joins the tree                 clocked by their cluster's low tie, so    flat-timing script on the final layouts of      release_1_3
-      later breaks the 595 ps insertion cap               they are no sink; a change connects one   release 1.3 (insertion against 595 ps, skew
-      or the 100 ps skew.                                 to the nearest leaf behind the same       against 100 ps); for a change that uses a
-                                                          clock gate, and its sign-off judges the   spare flip-flop, the same on its layout.
-                                                          tree with the new sink.
-H2    Hold of a changed path cannot be mended   high      The change plans its hold slack at FF     The change's own sign-off (slack at FF in       not yet run (release
-      by new buffers, since no cell may be                from its synthesized cone before its      every mode) and flat timing over all levels.    1.4)
-      added.                                              first run; a spare buffer or inverter
-                                                          pair, or a longer route, mends a miss.
+      builder, or one that joins the tree                 clocked by their cluster's low tie, so    flat-timing script on the final layouts of      release_1_3;
+      later breaks the 595 ps insertion cap               they are no sink; a change connects one   releases 1.3 and 1.4 (insertion against 595     queue_pop_eco;
+      or the 100 ps skew.                                 to a leaf net of the registers it works   ps, skew against 100 ps); release 1.4 joins     release_1_4
+                                                          with, behind the same clock gate, and     ``spare_01_dff`` to the leaf of
+                                                          its sign-off judges the tree with the     ``u_regs.select[8]``, with insertion 496.0 ps
+                                                          new sink.                                 and skew 75.5 ps after it.
+H2    Hold of a changed path cannot be mended   high      The change plans its hold slack at FF     The change's own sign-off (slack at FF in       queue_pop_eco;
+      by new buffers, since no cell may be                from its synthesized cone before its      every mode) and flat timing over all levels;    release_1_4
+      added.                                              first run; a spare buffer or inverter     in release 1.4 the changed paths hold by
+                                                          pair, or a longer route, mends a miss.    +58.45 ps or more, so none was needed.
 H3    A spare input floats, or a tie cell       medium    Every input is on its own cluster's tie   The floorplan and scan-target check on each     spares_1_3;
       serves cells outside its cluster, so a              net (high for the reset and set pins,     final layout (every tie, every input and free   release_1_3
       change in one cluster upsets another.               low for the rest); outputs are left       output); sign-off's structure check (no
@@ -187,6 +188,8 @@ H5    A spare flip-flop enters a scan chain,    medium    Spares are created aft
 H6    Repair or legalization removes, sizes     medium    Logic spares and ties are dont_touch;     The floorplan and scan-target check's spare     spares_1_3;
       or moves spares, so the plan's reach is             every spare is fixed (FIRM) after the     count and reach on each final layout.           release_1_3
       lost.                                               placement step.
-H7    A metal-only change moves, resizes or     high      The change edits connections and wires    Sign-off's frozen check with ``base_layers``    not yet run (release
-      adds a cell, or changes fill.                       on the routed database alone.             kept, against the release 1.3 DEF.              1.4)
+H7    A metal-only change moves, resizes or     high      The change edits connections and wires    Sign-off's frozen check with ``base_layers``    queue_pop_eco;
+      adds a cell, or changes fill.                       on the routed database alone.             kept, against the release 1.3 DEF, and its      release_1_4
+                                                                                                    goals of 0 cells added, removed, moved and
+                                                                                                    resized; the ECO script's own count of cells.
 ====  ========================================  ========  ========================================  ==============================================  ======================

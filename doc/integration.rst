@@ -544,6 +544,29 @@ spares, which the chip's own checks must accept: they drive nothing, their
 flip-flops have a tied clock and are no clock sinks, and none is in a scan
 chain.
 
+7.4 Release 1.4 views
+---------------------
+
+``make handoff-queue-pop`` (and ``make handoff``) builds the views of release
+1.4 into ``build/mmc_top_queue_pop/handoff/`` with the names of the table
+above, read back by the same sessions. Those of ``mmc_top`` are written from
+the ECO's database (``build/mmc_top_queue_pop/eco/``), and those of the
+partitions from the databases of release 1.3, which the change leaves as they
+are. The LEF of ``mmc_top`` is the same file as that of release 1.3, and its
+Liberty views have the same pins and arcs, since the change lies between
+internal registers. Its netlist and SPEF hold the six rewired spare cells
+and their nets, and its GDS differs from that of release 1.3 in wires and
+vias alone: every cell, the fill among them, stands where it stood. The
+spare list of ``mmc_top`` marks the six cells that release 1.4 uses
+(column ``used``), so 228 of its 234 spares remain for a later change.
+
+Release 1.4 shows the route of section 7.3 on the block itself: a change of
+a register's behaviour (interface specification, section 2.6) that a chip
+made on the base layers of release 1.3 takes by its metal and via masks
+alone. The change took one spare flip-flop, which joins a leaf of the clock
+tree, and five spare gates of one cluster, 14 rerouted nets and one
+neighbour, and kept every timing target (run record ``queue_pop_eco``).
+
 8. Estimates
 ============
 

@@ -89,6 +89,10 @@ spares S1      mmc_sched   ECO stage       +25.10 ps (ECO)         0           +
 spares S1      mmc_top     ECO stage       +34.66 ps (ECO)         0           +0.95 ps  71 tracks     0      234 spares, reach 21.4 um   spares_1_3
 spares S1      all levels  flat timing     +43.19 ps               0           +5.26 ps  none          none   insertion 496.0, skew 75.5  spares_1_3
 SRAM LEFs      mmc_top     sign-off drc    none                    none        none      none          2,436  kit SRAM LEFs: unchanged    spares_1_3
+queue_pop E1   mmc_top     ECO stage       -27.09 ps (ECO)         -109.4 ps   +0.95 ps  71 tracks     0      11 nets, pop via AOI21      queue_pop_eco
+queue_pop E2   mmc_top     ECO stage       -103.48 ps (ECO)        -1,801 ps   +0.95 ps  71 tracks     0      12 nets, select from BUFx2  queue_pop_eco
+queue_pop E3   mmc_top     ECO stage       +13.02 ps (ECO)         0           +0.95 ps  71 tracks     0      14 nets, six spares         queue_pop_eco
+queue_pop E3   all levels  flat timing     +13.02 ps               0           +4.57 ps  none          none   insertion 496.0, skew 75.5  queue_pop_eco
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -151,4 +155,6 @@ spares_1_3         the spare cells of release 1.3 on every level: plan against
 release_1_3        the release 1.3 run from a clean checkout: sign-off of both
                    1 GHz releases, hand-off views with the spare lists, the
                    release bars, and the table of releases 1.2 and 1.3 per level
+queue_pop_eco      release 1.4, the FAIL_QUEUE pop in metal alone: choice of the
+                   change, plan, three runs, frozen figures, timing
 =================  ==============================================================
