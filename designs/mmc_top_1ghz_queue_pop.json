@@ -93,8 +93,7 @@
       "+test=r5_resets +period_ns=1.0",
       "+test=r7_status_fail +period_ns=1.0",
       "+test=remap +period_ns=1.0",
-      "+test=fail_count +period_ns=1.0",
-      "+test=queue_pop +period_ns=1.0"
+      "+test=fail_queue +period_ns=1.0"
     ]
   },
   "spec": "doc/spec.rst",

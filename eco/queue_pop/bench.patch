@@ -307,15 +307,16 @@
    // ================================================================ main
    // Each run sits in its own process, which keeps the simulators' compiled
    // processes small.
-@@ -2352,6 +2614,7 @@
+@@ -2352,6 +2614,8 @@
        "r1_r2_playback", "r3_session_ends", "r4_core_reset", "r5_resets",
        "r7_status_fail", "remap": watchdog_cycles = 1500000;
        "fail_count": watchdog_cycles = 400000;
 +      "queue_pop":  watchdog_cycles = 400000;
++      "fail_queue": watchdog_cycles = 800000;
        default: fatal($sformatf("unknown test %s", test));
      endcase
      $display("test %s", test);
-@@ -2448,6 +2711,14 @@
+@@ -2448,6 +2712,24 @@
        run_done = 1'b1;
      end
    end
@@ -323,6 +324,16 @@
 +  initial begin
 +    wait (run_go);
 +    if (test == "queue_pop") begin
++      run_queue_pop();
++      run_done = 1'b1;
++    end
++  end
++
++  // Both FAIL_QUEUE runs in one, fail_count first
++  initial begin
++    wait (run_go);
++    if (test == "fail_queue") begin
++      run_fail_count();
 +      run_queue_pop();
 +      run_done = 1'b1;
 +    end
