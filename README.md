@@ -9,7 +9,7 @@ eight dies per channel by their busy times, through a 1,024-entry bad-block
 and spare-die table. The block is built in ASAP7 for a 900 MHz core clock,
 with memory BIST and full scan, and in a 1 GHz speed grade of the same
 outline (release 1.2), which release 1.3 gives spare cells for metal-only
-changes. It has three levels: the top `mmc_top`, the
+changes and release 1.4 changes in metal alone. It has three levels: the top `mmc_top`, the
 scheduler partition `mmc_sched` and the channel partition `mmc_chan`, which is
 placed four times.
 
@@ -297,8 +297,8 @@ Open items of release 1.3:
 - the open items of release 1.0 that the grade shares: 16 mutant survivors
   with written arguments only, and SRAM figures that are estimates. The
   top's global route ends at 97 tracks of overflow (71 after repair);
-- release 1.4, a metal-only fix on the routed release 1.3 database, is not
-  yet made.
+- release 1.4, below, is the metal-only fix on the routed release 1.3
+  database.
 
 ## Using the repository
 
@@ -316,7 +316,9 @@ against its RTL, `signoff run --early` on every placed level, and the scan
 shift through every chain. Release 1.3 has the RTL, bench and design
 descriptions of release 1.2, so CI runs only `--only lock,design` on its
 three configurations and leaves out its bench runs, which would repeat those
-of the grade. CI leaves out the grades' layouts, their coverage and mutants,
+of the grade. The release 1.4 top has RTL and bench of its own (patched
+copies under `build/mmc_top_queue_pop/src/`), and CI runs `--only
+lock,design,bench` on its configuration. CI leaves out the grades' layouts, their coverage and mutants,
 and every check that needs a routed layout; `make signoff` and `make
 signoff-900` run those.
 
@@ -324,14 +326,16 @@ The sign-off of the design is one command outside CI:
 
     make signoff
 
-It builds every level of the two 1 GHz releases to GDS through their ECO
+It builds every level of the two 1 GHz grades to GDS through their ECO
 stages (release 1.2 under `build/grade_1ghz/`, release 1.3 with its spare
-cells under `build/grade_1ghz_spares/`), runs the `signoff` command on each
-level alone, the partitions first, then the project's own scripts on the
-final layouts of both: flat timing, the macro-pin report, the scan shift and
+cells under `build/grade_1ghz_spares/`), makes release 1.4 by its ECO on the
+top of release 1.3 (under `build/mmc_top_queue_pop/`), runs the `signoff`
+command on each configuration alone, the partitions first, then the
+project's own scripts on the final layouts of all three: flat timing, the macro-pin report, the scan shift and
 the memory BIST on the final netlists, the four-state reset check, the
-floorplan and scan-target check (with the SLVT share and, for release 1.3,
-the spare cells) and the SRAM via check. It prints one summary line per
+floorplan and scan-target check (with the SLVT share and, from release 1.3,
+the spare cells) and the SRAM via check; release 1.4 keeps the partitions,
+macro-pin reports and SRAM via checks of release 1.3. It prints one summary line per
 configuration and per script, and fails if any failed; a release run adds
 `SIGNOFF_FLAGS=--record`, which writes the figures to `runs/signoff.csv`.
 The 900 MHz releases 1.0 and 1.1 are judged the same way by
@@ -344,11 +348,12 @@ been timed alone: the release 1.2 run, which built and judged releases 1.0,
 1.1 and 1.2 together, took 114 minutes, and releases 1.0 and 1.1 rebuilt
 byte for byte on the flow of release 1.3 in the working build (record
 `release_1_3`). `make signoff-1ghz` and `make signoff-1ghz_spares` build
-and judge one grade alone. `make handoff` then writes the hand-off views of
+and judge one grade alone, and `make signoff-queue-pop` release 1.4 alone. `make handoff` then writes the hand-off views of
 every level into `build/handoff/` (release 1.0), `build/handoff-1.1/`
 (release 1.1), `build/grade_1ghz/handoff/` (release 1.2) and
 `build/grade_1ghz_spares/handoff/` (release 1.3, with each level's spare
-list) and reads each back ([doc/integration.rst](doc/integration.rst),
+list), `build/mmc_top_queue_pop/handoff/` (release 1.4, with the spares it
+used marked) and reads each back ([doc/integration.rst](doc/integration.rst),
 section 7).
 
 Single steps are targets of their own: `make final-LEVEL` (through the ECO
@@ -367,7 +372,12 @@ and `make fail-count-flat-timing`, `fail-count-scan-final`,
 `GRADE=1ghz` (release 1.2) or `GRADE=1ghz_spares` (release 1.3), for example
 `make GRADE=1ghz_spares final-mmc_top`, under `build/grade_NAME/`; `make
 grade-NAME` (every level), `make handoff-NAME`, and the scripts as `make
-NAME-flat-timing`, `NAME-scan-final` and so on.
+NAME-flat-timing`, `NAME-scan-final` and so on. For release 1.4: `make
+queue-pop-sources` (the patched copies), `make queue-pop` (the reference
+synthesis and the ECO on the routed 1.3 top), `make handoff-queue-pop`,
+`make picture-queue-pop`, and `make queue-pop-flat-timing`,
+`queue-pop-scan-final`, `queue-pop-bist-final`, `queue-pop-reset-x-final`
+and `queue-pop-check-final`.
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS is signed off, and open items stand in `signoff/pending`. It also needs
@@ -385,7 +395,7 @@ committed.
 | `model/` | reference model in Python and the protocol models |
 | `constraints/` | SDC of every level and mode |
 | `flow/` | floorplan generator, layout hooks and make rules |
-| `eco/` | the release 1.1 ECO: RTL and bench patches, ECO scripts and make rules |
+| `eco/` | the release 1.1 and 1.4 ECOs: RTL and bench patches, ECO scripts and make rules |
 | `signoff/` | sign-off configurations, the specification's limits and open items |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | run table, run records and layout pictures |
