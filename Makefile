@@ -39,15 +39,16 @@ check-placed:
 	$(MAKE) --no-print-directory -j 1 scan-shift SCAN_STAGE=place
 
 # lock, design description, bench runs and their coverage of each level,
-# lock, design and bench of the release 1.1 ECO on its patched copies, and
-# of every level of the 1 GHz grade (benches at period_ns=1.0); lock and
-# design of release 1.3, whose RTL and bench are the grade's
-check-function: fail-count-sources
+# lock, design and bench of the release 1.1 ECO on its patched copies, of
+# every level of the 1 GHz grade (benches at period_ns=1.0), and of the
+# release 1.4 top on its own patched copies; lock and design of release
+# 1.3, whose RTL and bench are the grade's
+check-function: fail-count-sources queue-pop-sources
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$level.function || exit 1; \
 	done
-	for config in mmc_top_fail_count $(addsuffix _1ghz,$(LEVELS)); do \
+	for config in mmc_top_fail_count $(addsuffix _1ghz,$(LEVELS)) mmc_top_1ghz_queue_pop; do \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$config.function || exit 1; \
 	done
@@ -115,13 +116,24 @@ define signoff_runs
 endef
 
 # The 1 GHz releases: each speed grade (release 1.2, then release 1.3 with
-# its spare cells) is built to GDS through its ECO stage, partitions first.
-# The command then judges every configuration, and the project's own scripts
-# run on the final layouts of every grade.
+# its spare cells) is built to GDS through its ECO stage, partitions first,
+# and release 1.4 is made by its ECO on the top of release 1.3. The command
+# then judges every configuration, and the project's own scripts run on the
+# final layouts of every release.
 signoff:
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-$(grade) &&) true
-	$(call signoff_runs,$(foreach grade,$(GRADES),$(call grade_configs,$(grade))),$(foreach grade,$(GRADES),$(call grade_scripts,$(grade))),summary.txt)
+	$(MAKE) --no-print-directory queue-pop
+	$(call signoff_runs,$(foreach grade,$(GRADES),$(call grade_configs,$(grade))) mmc_top_1ghz_queue_pop,$(foreach grade,$(GRADES),$(call grade_scripts,$(grade))) $(QP_SCRIPTS),summary.txt)
+
+# Release 1.4 alone, on the grade's layouts of release 1.3, with a summary
+# of its own
+.PHONY: signoff-queue-pop
+signoff-queue-pop:
+	$(MAKE) --no-print-directory grade-$(QP_GRADE)
+	$(MAKE) --no-print-directory queue-pop
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/summary-queue-pop.txt
+	$(call signoff_runs,mmc_top_1ghz_queue_pop,$(QP_SCRIPTS),summary-queue-pop.txt)
 
 # The 900 MHz releases: every level of release 1.0 through its ECO stage,
 # then the release 1.1 ECO on its top, judged in the same way beside the

@@ -686,8 +686,13 @@ Checks. The floorplan and scan-target check counts each level's spares
 against the plan, their masters, their ties and free outputs, that none lies
 in a keep-out or a scan chain, and the largest distance from a standard cell
 to the nearest cluster's centre against 25 um. ``make handoff`` writes a
-list of the spares of each level (instance, cell, location) beside the
-release's views.
+list of the spares of each level (instance, cell, location, and whether a
+change has used it) beside the release's views. A change names the spares it
+used, which the check then takes as connected rather than tied.
+
+Release 1.4 is the first such change: six cells of the top's cluster 1,
+the flip-flop among them, on the leaf net of the register bits it joins
+(run record ``queue_pop_eco``).
 
 9. Power
 ========
