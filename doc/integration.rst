@@ -610,6 +610,14 @@ items of release 1.2 but for its own figures: its top's ``tool:`` row counts
 ``spares_1_3``), its thinnest flat figure is a hold slack of +5.26 ps at FF,
 and its global route ends at 97 tracks of overflow (71 after repair).
 
+Release 1.4, the metal-only change of release 1.3's top (record
+``queue_pop_eco``), shares the items of release 1.3 with the same figures
+but two: its thinnest flat figures are a setup slack of +13.02 ps at SS, on
+the changed FAIL_QUEUE pop, and a hold slack of +4.57 ps at FF, and its
+top's ``tool:`` row counts 2,436 markers, as release 1.3's does. Six of the
+top's 234 spares are used, and the old pop register stays in its scan chain
+with no functional load.
+
 The items below are open at release 1.0, and at release 1.1, whose top
 carries the same ``tool:`` row (2,792 markers, record ``release_1_1``) and
 whose thinnest flat figure is a hold slack of +0.38 ps at FF on a scan path

@@ -157,4 +157,7 @@ release_1_3        the release 1.3 run from a clean checkout: sign-off of both
                    release bars, and the table of releases 1.2 and 1.3 per level
 queue_pop_eco      release 1.4, the FAIL_QUEUE pop in metal alone: choice of the
                    change, plan, three runs, frozen figures, timing
+release_1_4        the release 1.4 run from a clean checkout: sign-off of the
+                   three 1 GHz releases, hand-off views of 1.3 and 1.4, the
+                   release bars of 1.4, and the table of the two tops
 =================  ==============================================================

@@ -109,6 +109,23 @@ mmc_top_1ghz,setup_slack_ns,0.056693
 mmc_top_1ghz,synth_cells,11617
 mmc_top_1ghz,timed_endpoints,30268
 mmc_top_1ghz,wire_length_um,370378
+mmc_top_1ghz_queue_pop,bench_bist_cycles,5135
+mmc_top_1ghz_queue_pop,bench_flash_bus_mbps,333.3
+mmc_top_1ghz_queue_pop,bench_playback_mbps,1394
+mmc_top_1ghz_queue_pop,bench_record_mbps,1427
+mmc_top_1ghz_queue_pop,cell_area_um2,2877.7
+mmc_top_1ghz_queue_pop,core_area_um2,71782.6
+mmc_top_1ghz_queue_pop,die_area_um2,76099.7
+mmc_top_1ghz_queue_pop,excepted_endpoints,516
+mmc_top_1ghz_queue_pop,exceptions,27
+mmc_top_1ghz_queue_pop,hold_slack_ns,0.009146
+mmc_top_1ghz_queue_pop,max_delays_ns,11
+mmc_top_1ghz_queue_pop,period_ns,1
+mmc_top_1ghz_queue_pop,power_mw,180.826
+mmc_top_1ghz_queue_pop,setup_slack_ns,0.036559
+mmc_top_1ghz_queue_pop,synth_cells,11777
+mmc_top_1ghz_queue_pop,timed_endpoints,30271
+mmc_top_1ghz_queue_pop,wire_length_um,362661
 mmc_top_1ghz_spares,bench_bist_cycles,5135
 mmc_top_1ghz_spares,bench_flash_bus_mbps,333.3
 mmc_top_1ghz_spares,bench_playback_mbps,1394

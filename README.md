@@ -300,6 +300,69 @@ Open items of release 1.3:
 - release 1.4, below, is the metal-only fix on the routed release 1.3
   database.
 
+## Release 1.4
+
+Release 1.4 is commit b2ee586: release 1.3 with one fix made on its
+routed top in metal alone. A `FAIL_QUEUE` read now removes its report at the
+end of its own execute cycle, so a report that enters in that cycle finds
+the entry that the read frees, and a full queue keeps it; releases 1.0 to
+1.3 lost it ([doc/interface.rst](doc/interface.rst), sections 2.6, 2.6.1
+and 4). The RTL and bench changes are patches in `eco/queue_pop/`, applied
+to copies under `build/mmc_top_queue_pop/src/`. The read is registered one
+cycle ahead, in a new register `read_execute`, so that the pop is an AND of
+three register bits: a pop taken from the old read term would have missed
+the queue's clock-gate enables by about 200 ps. The ECO script
+(`eco/queue_pop/eco.tcl`, `make queue-pop`) finds the terms and the nearest
+spare cluster by query on the routed release 1.3 top, rewires six of its
+spares (the flip-flop, NAND2, INVx1, AO22, NOR2 and INVx4), and routes only
+the changed nets. The partitions are those of release 1.3. The sign-off
+configuration is `signoff/mmc_top_1ghz_queue_pop.toml`, with a `[frozen]`
+table against the release 1.3 DEF (base layers, ports, pins, pin order,
+outline and clock tree kept, the spare flip-flop excepted as a new sink) and
+goals of 0 cells added, removed, moved and resized (records `queue_pop_eco`
+and `release_1_4`).
+
+![The top's north strip after the change: used spares red, rerouted wires by layer](runs/pictures/mmc_top_queue_pop_after.png)
+
+From a clean checkout with an empty `build/`, `make signoff` (with
+`--record`, 148 minutes, building and judging releases 1.2, 1.3 and 1.4),
+`make handoff-1ghz_spares handoff-queue-pop` and `signoff run --release` on
+the release 1.4 configuration ran once each (record `release_1_4`). Releases
+1.2 and 1.3 rebuilt byte for byte in that run.
+
+Signed off: no level of its own. Release 1.4 keeps the partitions of
+release 1.3, which are signed off there.
+
+Not signed off: the top `mmc_top_1ghz_queue_pop`, OPEN in `make signoff` on
+the drc `tool:` row alone (2,436 markers of rule M4.W.3, as in release 1.3),
+and failing the release bars on that item alone (30 passed). Every check of
+the change passes in that run: the frozen check with `base_layers` kept and
+the goals, `equiv` and `rtl`, the bench and the gate-level simulation with
+the `fail_queue` run, and timing in every mode. Every project script passes
+on its final layout: flat timing, the scan shift and the BIST on the final
+netlists, the four-state reset check, and the floorplan and scan-target
+check with the six used spares named; its partitions' macro-pin reports and
+SRAM via check are those of release 1.3. `make handoff` wrote and read back
+the 23 views of release 1.4 in `build/mmc_top_queue_pop/handoff/`, the
+spare lists among them.
+
+| Target at 1 GHz | Limit | Measured (record `release_1_4`) |
+|---|---|---|
+| The fix: a report meeting the read of a full `FAIL_QUEUE` is kept | bench run fails on 1.3, passes on 1.4 | the `fail_queue` run fails on the 1.3 RTL (5 errors, all at the execute cycle) and passes on the 1.4 RTL at 1.000 and 1.111 ns, and on the final netlist |
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (sign-off's frozen check, `base_layers` kept) |
+| Nets rerouted | plan 14, at most 24 | 15: the 14 of the plan and one neighbour |
+| Equivalence with the resynthesized patched RTL and with the RTL | proved | `equiv` and `rtl` pass |
+| Setup at SS, 5% OCV, 33 ps, core period 1.000 ns | slack 0 | sign-off: +36.6 ps top (partitions as 1.3); flat: +13.02 ps, on the changed pop |
+| Hold at FF, 8 ps, every mode | slack 0 | sign-off: +9.1 ps top; flat: +4.57 ps |
+| Clock insertion and skew, both levels | at most 595 ps and 100 ps | 496.0 ps and 75.5 ps (flat timing) |
+| Spare cells left at the top | none | 228 of 234; 1,697 over the block |
+| Record and playback at `period_ns=1.0` | at least 1,200 MB/s | 1,427 and 1,394 MB/s |
+| Power (TT, bench workload, with partitions) | none | 180.8 mW |
+
+Open items of release 1.4: those of release 1.3, with its top's `tool:` row
+at 2,436 markers; the old pop register stays in its scan chain with no
+functional load.
+
 ## Using the repository
 
 The checks that CI runs are one command:
@@ -331,14 +394,14 @@ stages (release 1.2 under `build/grade_1ghz/`, release 1.3 with its spare
 cells under `build/grade_1ghz_spares/`), makes release 1.4 by its ECO on the
 top of release 1.3 (under `build/mmc_top_queue_pop/`), runs the `signoff`
 command on each configuration alone, the partitions first, then the
-project's own scripts on the final layouts of all three: flat timing, the macro-pin report, the scan shift and
-the memory BIST on the final netlists, the four-state reset check, the
+project's own scripts on the final layouts of all three: flat timing, the
+macro-pin report, the scan shift and the memory BIST on the final netlists, the four-state reset check, the
 floorplan and scan-target check (with the SLVT share and, from release 1.3,
 the spare cells) and the SRAM via check; release 1.4 keeps the partitions,
-macro-pin reports and SRAM via checks of release 1.3. It prints one summary line per
-configuration and per script, and fails if any failed; a release run adds
+macro-pin reports and SRAM via checks of release 1.3. It prints one summary
+line per configuration and per script, and fails if any failed; a release run adds
 `SIGNOFF_FLAGS=--record`, which writes the figures to `runs/signoff.csv`.
-The 900 MHz releases 1.0 and 1.1 are judged the same way by
+In the release 1.4 run it took 148 minutes. The 900 MHz releases 1.0 and 1.1 are judged the same way by
 
     make signoff-900
 
@@ -348,8 +411,8 @@ been timed alone: the release 1.2 run, which built and judged releases 1.0,
 1.1 and 1.2 together, took 114 minutes, and releases 1.0 and 1.1 rebuilt
 byte for byte on the flow of release 1.3 in the working build (record
 `release_1_3`). `make signoff-1ghz` and `make signoff-1ghz_spares` build
-and judge one grade alone, and `make signoff-queue-pop` release 1.4 alone. `make handoff` then writes the hand-off views of
-every level into `build/handoff/` (release 1.0), `build/handoff-1.1/`
+and judge one grade alone, and `make signoff-queue-pop` release 1.4 alone.
+`make handoff` then writes the hand-off views of every level into `build/handoff/` (release 1.0), `build/handoff-1.1/`
 (release 1.1), `build/grade_1ghz/handoff/` (release 1.2) and
 `build/grade_1ghz_spares/handoff/` (release 1.3, with each level's spare
 list), `build/mmc_top_queue_pop/handoff/` (release 1.4, with the spares it
