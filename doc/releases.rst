@@ -129,6 +129,14 @@ found 0.04 ps short (run records ``fail_count_eco`` and
 ``fail_count_bench``). The top's sign-off configuration is
 ``signoff/mmc_top_fail_count.toml``.
 
+``make fail-count-sources`` writes the patched copies, and ``make
+fail-count`` runs the reference synthesis and the ECO. The project's scripts
+run on the ECO's top as ``make fail-count-flat-timing``,
+``fail-count-scan-final``, ``fail-count-bist-final``,
+``fail-count-reset-x-final`` and ``fail-count-check-final``. ``make
+handoff-fail-count`` writes its views and ``make picture-fail-count`` its
+picture.
+
 3.2 Verdicts
 ------------
 
@@ -208,6 +216,11 @@ ECO stage are its own, under ``build/grade_1ghz/`` (run records
 ``grade_1ghz`` and ``release_1_2``). Its sign-off configurations are
 ``signoff/mmc_chan_1ghz.toml``, ``signoff/mmc_sched_1ghz.toml`` and
 ``signoff/mmc_top_1ghz.toml``.
+
+The flow's targets build the grade with ``GRADE=1ghz`` (for example ``make
+GRADE=1ghz final-mmc_top``). ``make grade-1ghz`` builds every level, ``make
+handoff-1ghz`` writes the views, and the project's scripts run as ``make
+1ghz-flat-timing``, ``1ghz-scan-final`` and so on.
 
 4.2 Verdicts
 ------------
@@ -315,6 +328,9 @@ stitching and fixed after placement, with inputs tied and outputs free. The
 release builds with ``make GRADE=1ghz_spares`` under
 ``build/grade_1ghz_spares/`` (run records ``spares_1_3`` and
 ``release_1_3``), and ``GRADE=1ghz`` still builds release 1.2 byte for byte.
+``make grade-1ghz_spares``, ``make handoff-1ghz_spares`` and the scripts
+(``make 1ghz_spares-flat-timing`` and so on) follow the pattern of release
+1.2.
 Its sign-off configurations are ``signoff/mmc_chan_1ghz_spares.toml``,
 ``signoff/mmc_sched_1ghz_spares.toml`` and
 ``signoff/mmc_top_1ghz_spares.toml``.
@@ -424,6 +440,14 @@ nearest spare cluster by query on the routed release 1.3 top. It rewires
 six of the cluster's spares (the flip-flop, NAND2, INVx1, AO22, NOR2 and
 INVx4) and routes only the changed nets. The partitions are those of
 release 1.3.
+
+``make queue-pop-sources`` writes the patched copies, and ``make
+queue-pop`` runs the reference synthesis and the ECO on the routed release
+1.3 top. The project's scripts run on the changed top as ``make
+queue-pop-flat-timing``, ``queue-pop-scan-final``, ``queue-pop-bist-final``,
+``queue-pop-reset-x-final`` and ``queue-pop-check-final``. ``make
+handoff-queue-pop`` writes its views and ``make picture-queue-pop`` its
+pictures before and after the change.
 
 The sign-off configuration is ``signoff/mmc_top_1ghz_queue_pop.toml``. Its
 ``[frozen]`` table is taken against the release 1.3 DEF and keeps base
