@@ -153,6 +153,7 @@ No layout was built: ``make check-placed`` and ``make signoff`` were not
 run, nor the bench on netlists (gatesim), ``bist-final`` or ``scan-final``.
 The grade top's power at TT (181.3 mW in record ``release_1_2``) comes from
 the workload's activity at 1.0 ns, which the change alters, and it was not
-measured again. The README's release 1.2 table, record ``release_1_2``,
-``doc/integration.rst`` and the comment in ``signoff/pending`` still give
-the figures and the fault of the old pacing.
+measured again. The release 1.2 table (then in the README, now in
+``doc/releases.rst``, section 4.3), record ``release_1_2``,
+``doc/integration.rst`` and the comment in ``signoff/pending`` still gave
+the figures and the fault of the old pacing when this run was made.

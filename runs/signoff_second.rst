@@ -84,7 +84,8 @@ seen at a port by the bench:
   on ticks in the busy and poll states.
 
 For 15 and 100 the effect at the ports was not analysed. Better bench runs
-for 12, 15, 27 and 100 are open and listed in the README.
+for 12, 15, 27 and 100 are open and listed among the open items of release
+1.0 (``doc/releases.rst``, section 2.4).
 
 4. Top level
 ============
