@@ -9,9 +9,10 @@ and the channel partition ``mmc_chan``, which is placed four times. Releases
 1 GHz in the same outline, with the same pins and port budgets.
 
 A release run starts from a clean checkout of the release commit with an
-empty ``build/``. ``make signoff`` builds and judges every configuration,
-``make handoff`` writes and reads back the hand-off views, and ``signoff run
---release`` judges the release's configurations under the release bars. The
+empty ``build/``. ``make signoff`` builds and judges the release's
+configurations, ``make handoff`` writes and reads back the hand-off views,
+and ``signoff run --release`` judges the configurations under the release
+bars. The
 commands, times and verdicts of each run stand in its run record in
 ``runs/``, which is named in the release's section.
 
@@ -46,13 +47,13 @@ it, at 900 MHz. Its sign-off configurations are ``signoff/mmc_chan.toml``,
 --release`` on each level (run record ``release_1_0``). The verdicts are
 listed below.
 
-============================  ========================  ================================
+============================  ========================  ======================================
 Configuration                 make signoff              Release bars
-============================  ========================  ================================
+============================  ========================  ======================================
 ``mmc_chan``                  SIGNOFF PASS              SIGNOFF PASS
 ``mmc_sched``                 SIGNOFF PASS              SIGNOFF PASS
 ``mmc_top``                   SIGNOFF OPEN on drc       SIGNOFF FAIL on drc alone
-============================  ========================  ================================
+============================  ========================  ======================================
 
 The channel and the scheduler are signed off. Every project script passed on
 the final layouts: flat timing over all levels in every mode at SS and FF,
@@ -144,13 +145,13 @@ picture.
 ECO's configuration ran once (run record ``release_1_1``). The verdicts are
 listed below.
 
-============================  ========================  ================================
+============================  ========================  ======================================
 Configuration                 make signoff              Release bars
-============================  ========================  ================================
+============================  ========================  ======================================
 ``mmc_chan``                  SIGNOFF PASS              those of release 1.0
 ``mmc_sched``                 SIGNOFF PASS              those of release 1.0
 ``mmc_top_fail_count``        SIGNOFF OPEN on drc       SIGNOFF FAIL on drc alone
-============================  ========================  ================================
+============================  ========================  ======================================
 
 Nothing new is signed off. The partitions keep the sign-off of release 1.0,
 and ``make signoff`` gave them SIGNOFF PASS again.
@@ -231,16 +232,15 @@ handoff-1ghz`` writes the views, and the project's scripts run as ``make
 found a fault in the grade's hand-off rule. The rule was mended in
 ``1cddc44`` and the call ran again. ``make signoff`` also rebuilt releases
 1.0 and 1.1, and every level's final DEF, netlist and SPEF and the ECO's are
-byte for byte those of their release runs. The verdicts are listed
-below.
+byte for byte those of their release runs. The verdicts are listed below.
 
-============================  ========================  ================================
+============================  ========================  ======================================
 Configuration                 make signoff              Release bars
-============================  ========================  ================================
+============================  ========================  ======================================
 ``mmc_chan_1ghz``             SIGNOFF PASS              SIGNOFF PASS
 ``mmc_sched_1ghz``            SIGNOFF PASS              SIGNOFF PASS
 ``mmc_top_1ghz``              SIGNOFF OPEN on drc       SIGNOFF FAIL on drc alone
-============================  ========================  ================================
+============================  ========================  ======================================
 
 The grade's partitions are signed off.
 
@@ -328,12 +328,11 @@ stitching and fixed after placement, with inputs tied and outputs free. The
 release builds with ``make GRADE=1ghz_spares`` under
 ``build/grade_1ghz_spares/`` (run records ``spares_1_3`` and
 ``release_1_3``), and ``GRADE=1ghz`` still builds release 1.2 byte for byte.
-``make grade-1ghz_spares``, ``make handoff-1ghz_spares`` and the scripts
-(``make 1ghz_spares-flat-timing`` and so on) follow the pattern of release
-1.2.
 Its sign-off configurations are ``signoff/mmc_chan_1ghz_spares.toml``,
 ``signoff/mmc_sched_1ghz_spares.toml`` and
-``signoff/mmc_top_1ghz_spares.toml``.
+``signoff/mmc_top_1ghz_spares.toml``. ``make grade-1ghz_spares``, ``make
+handoff-1ghz_spares`` and the scripts (``make 1ghz_spares-flat-timing`` and
+so on) follow the pattern of release 1.2.
 
 .. figure:: ../runs/pictures/mmc_top_1ghz_spares_readme.png
 
@@ -348,13 +347,13 @@ configurations ran once each (run record ``release_1_3``). Releases 1.0 and
 1.1 also rebuilt byte for byte on the flow of release 1.3 in the working
 build. The verdicts are listed below.
 
-============================  ========================  ================================
+============================  ========================  ======================================
 Configuration                 make signoff              Release bars
-============================  ========================  ================================
+============================  ========================  ======================================
 ``mmc_chan_1ghz_spares``      SIGNOFF PASS              SIGNOFF PASS
 ``mmc_sched_1ghz_spares``     SIGNOFF PASS              SIGNOFF PASS
 ``mmc_top_1ghz_spares``       SIGNOFF OPEN on drc       SIGNOFF FAIL on drc alone
-============================  ========================  ================================
+============================  ========================  ======================================
 
 The partitions are signed off.
 
@@ -435,7 +434,7 @@ copies under ``build/mmc_top_queue_pop/src/``. The read is registered one
 cycle ahead, in a new register ``read_execute``, so that the pop is an AND
 of three register bits. A pop taken from the old read term would have
 missed the queue's clock-gate enables by about 200 ps. The ECO script
-(``eco/queue_pop/eco.tcl``, ``make queue-pop``) finds the terms and the
+(``eco/queue_pop/eco.tcl``) finds the terms and the
 nearest spare cluster by query on the routed release 1.3 top. It rewires
 six of the cluster's spares (the flip-flop, NAND2, INVx1, AO22, NOR2 and
 INVx4) and routes only the changed nets. The partitions are those of
@@ -469,14 +468,13 @@ and ``signoff run --release`` on the release 1.4 configuration ran once each
 (run record ``release_1_4``). Releases 1.2 and 1.3 rebuilt byte for byte in
 that run. The verdicts are listed below.
 
-============================  ========================  ================================
+============================  ========================  ======================================
 Configuration                 make signoff              Release bars
-============================  ========================  ================================
+============================  ========================  ======================================
 ``mmc_chan_1ghz_spares``      SIGNOFF PASS              those of release 1.3
 ``mmc_sched_1ghz_spares``     SIGNOFF PASS              those of release 1.3
-``mmc_top_1ghz_queue_pop``    SIGNOFF OPEN on drc       SIGNOFF FAIL on drc alone (30
-                                                        passed)
-============================  ========================  ================================
+``mmc_top_1ghz_queue_pop``    SIGNOFF OPEN on drc       SIGNOFF FAIL on drc alone (30 passed)
+============================  ========================  ======================================
 
 Release 1.4 signs off no level of its own. It keeps the partitions of
 release 1.3, which are signed off there.
