@@ -258,34 +258,32 @@ and read back the grade's 20 views in ``build/grade_1ghz/handoff/``.
 
 The figures of the grade are listed below against the targets.
 
-========================================  ========================  ========================================================
-Target at 1 GHz                           Limit                     Measured (record ``release_1_2``)
-========================================  ========================  ========================================================
-Setup at SS, 5% OCV, 33 ps, core period   slack 0                   sign-off: +23.9 ps chan, +25.2 ps sched, +56.7 ps top;
-1.000 ns                                                            flat: +44.81 ps
-Hold at FF, 8 ps, every mode              slack 0                   sign-off: +7.3 ps chan, +5.7 ps sched, +7.0 ps top;
-                                                                    flat: +5.34 ps
-Clock insertion, flop or macro pin, both  at most 595 ps            489.0 ps (flat timing)
-levels
-Skew over both levels                     at most 100 ps            68.8 ps (flat timing)
-Port budgets: stream, PHY, APB            445 ps, 555 ps, 4.5 ns    the same in the SDC of every mode; test ports 400 ps
-                                                                    (40%)
-SLVT share                                at most 32%, per level    0% at every level and over the block's 124,200 standard
-                                          and in all                cells (floorplan check)
-Static IR drop, top and partition         2.2%, 0.3%                top 1.359%; channel 0.148%, scheduler 0.195%
-Scan chains                               at most 450, inside one   358 chan, 381 sched, 404 top; shift passes on every
-                                          level                     chain
-BIST on 24 macros                         at most 50,000 cycles     5,135 in RTL and on the top's final netlists (5,133 on
-                                                                    each partition's)
-Stripe command latency                    at most 8 cycles          6
-Record and playback at ``period_ns=1.0``  at least 1,200 MB/s       1,427 and 1,394 MB/s (record ``flash_pacing``; the
-                                                                    release run's 1,581 and 1,546 counted on a 370 MB/s bus,
-                                                                    section 4.4)
-Cells in all, four channels (planned      estimate                  114,592 placed (sign-off's count at each level), 6%
-122,000)                                                            under; 124,200 with taps and end caps
-Power (TT, bench workload, with           none                      181.3 mW (171.4 mW at 900 MHz)
-partitions)
-========================================  ========================  ========================================================
+================================================  ========================  ========================================================
+Target at 1 GHz                                   Limit                     Measured (record ``release_1_2``)
+================================================  ========================  ========================================================
+Setup at SS, 5% OCV, 33 ps, core period 1.000 ns  slack 0                   sign-off: +23.9 ps chan, +25.2 ps sched, +56.7 ps top;
+                                                                            flat: +44.81 ps
+Hold at FF, 8 ps, every mode                      slack 0                   sign-off: +7.3 ps chan, +5.7 ps sched, +7.0 ps top;
+                                                                            flat: +5.34 ps
+Clock insertion, flop or macro pin, both levels   at most 595 ps            489.0 ps (flat timing)
+Skew over both levels                             at most 100 ps            68.8 ps (flat timing)
+Port budgets: stream, PHY, APB                    445 ps, 555 ps, 4.5 ns    the same in the SDC of every mode; test ports 400 ps
+                                                                            (40%)
+SLVT share                                        at most 32%, per level    0% at every level and over the block's 124,200 standard
+                                                  and in all                cells (floorplan check)
+Static IR drop, top and partition                 2.2%, 0.3%                top 1.359%; channel 0.148%, scheduler 0.195%
+Scan chains                                       at most 450, inside one   358 chan, 381 sched, 404 top; shift passes on every
+                                                  level                     chain
+BIST on 24 macros                                 at most 50,000 cycles     5,135 in RTL and on the top's final netlists (5,133 on
+                                                                            each partition's)
+Stripe command latency                            at most 8 cycles          6
+Record and playback at ``period_ns=1.0``          at least 1,200 MB/s       1,427 and 1,394 MB/s (record ``flash_pacing``; the
+                                                                            release run's 1,581 and 1,546 counted on a 370 MB/s bus,
+                                                                            section 4.4)
+Cells in all, four channels (planned 122,000)     estimate                  114,592 placed (sign-off's count at each level), 6%
+                                                                            under; 124,200 with taps and end caps
+Power (TT, bench workload, with partitions)       none                      181.3 mW (171.4 mW at 900 MHz)
+================================================  ========================  ========================================================
 
 4.4 Open items
 --------------
@@ -371,33 +369,31 @@ wrote and read back the 23 views of release 1.3 in
 
 The figures of release 1.3 are listed below against the targets.
 
-========================================  ========================  ========================================================
-Target at 1 GHz                           Limit                     Measured (record ``release_1_3``)
-========================================  ========================  ========================================================
-Setup at SS, 5% OCV, 33 ps, core period   slack 0                   sign-off: +18.8 ps chan, +25.8 ps sched, +57.4 ps top;
-1.000 ns                                                            flat: +43.19 ps
-Hold at FF, 8 ps, every mode              slack 0                   sign-off: +7.3 ps chan, +4.5 ps sched, +8.7 ps top;
-                                                                    flat: +5.26 ps
-Clock insertion, flop or macro pin, both  at most 595 ps            496.0 ps (flat timing)
-levels
-Skew over both levels                     at most 100 ps            75.5 ps (flat timing)
-SLVT share                                at most 32%, per level    0% at every level and over the block's 125,718 standard
-                                          and in all                cells (floorplan check)
-Static IR drop, top and partition         2.2%, 0.3%                top 1.359%; channel 0.168%, scheduler 0.195%
-Scan chains                               at most 450, inside one   358 chan, 381 sched, 404 top, no spare in a chain; shift
-                                          level                     passes on every chain
-BIST on 24 macros                         at most 50,000 cycles     5,135 in RTL and on the top's final netlists
-Record and playback at ``period_ns=1.0``  at least 1,200 MB/s       1,427 and 1,394 MB/s
-Spare cells (plan: about 1.5% of each     none                      286 chan, 325 sched, 234 top; 1,703 over the block
-level's cells)                                                      (1.5%), 220 um2
-Distance from a standard cell to a spare  at most 25 um             16.1 um chan, 15.8 um sched, 21.4 um top (the south
-cluster                                   (specification, section   strip's port buffers, a pin zone, 116.5 um)
-                                          8.6)
-Cells in all, four channels (planned      estimate                  116,110 placed (sign-off's count at each level), 5%
-122,000)                                                            under; 125,718 with taps and end caps
-Power (TT, bench workload, with           none                      180.8 mW (181.3 mW in release 1.2)
-partitions)
-========================================  ========================  ========================================================
+====================================================  ========================  ====================================================
+Target at 1 GHz                                       Limit                     Measured (record ``release_1_3``)
+====================================================  ========================  ====================================================
+Setup at SS, 5% OCV, 33 ps, core period 1.000 ns      slack 0                   sign-off: +18.8 ps chan, +25.8 ps sched, +57.4 ps
+                                                                                top; flat: +43.19 ps
+Hold at FF, 8 ps, every mode                          slack 0                   sign-off: +7.3 ps chan, +4.5 ps sched, +8.7 ps top;
+                                                                                flat: +5.26 ps
+Clock insertion, flop or macro pin, both levels       at most 595 ps            496.0 ps (flat timing)
+Skew over both levels                                 at most 100 ps            75.5 ps (flat timing)
+SLVT share                                            at most 32%, per level    0% at every level and over the block's 125,718
+                                                      and in all                standard cells (floorplan check)
+Static IR drop, top and partition                     2.2%, 0.3%                top 1.359%; channel 0.168%, scheduler 0.195%
+Scan chains                                           at most 450, inside one   358 chan, 381 sched, 404 top, no spare in a chain;
+                                                      level                     shift passes on every chain
+BIST on 24 macros                                     at most 50,000 cycles     5,135 in RTL and on the top's final netlists
+Record and playback at ``period_ns=1.0``              at least 1,200 MB/s       1,427 and 1,394 MB/s
+Spare cells (plan: about 1.5% of each level's cells)  none                      286 chan, 325 sched, 234 top; 1,703 over the block
+                                                                                (1.5%), 220 um2
+Distance from a standard cell to a spare cluster      at most 25 um             16.1 um chan, 15.8 um sched, 21.4 um top (the south
+                                                      (specification, section   strip's port buffers, a pin zone, 116.5 um)
+                                                      8.6)
+Cells in all, four channels (planned 122,000)         estimate                  116,110 placed (sign-off's count at each level), 5%
+                                                                                under; 125,718 with taps and end caps
+Power (TT, bench workload, with partitions)           none                      180.8 mW (181.3 mW in release 1.2)
+====================================================  ========================  ====================================================
 
 What the spares cost is listed per level in run record ``release_1_3``,
 section 3. They cost no target, 1.1% of cell area and 5 ps of the channel's
@@ -496,27 +492,26 @@ wrote and read back the 23 views of release 1.4 in
 
 The figures of release 1.4 are listed below against the targets.
 
-========================================  ========================  ========================================================
-Target at 1 GHz                           Limit                     Measured (record ``release_1_4``)
-========================================  ========================  ========================================================
-The fix: a report meeting the read of a   bench run fails on 1.3,   the ``fail_queue`` run fails on the 1.3 RTL (5 errors,
-full ``FAIL_QUEUE`` is kept               passes on 1.4             all at the execute cycle) and passes on the 1.4 RTL at
-                                                                    1.000 and 1.111 ns, and on the final netlist
-Cells added, removed, moved, resized      0 each                    0, 0, 0, 0 (sign-off's frozen check, ``base_layers``
-                                                                    kept)
-Nets rerouted                             plan 14, at most 24       15: the 14 of the plan and one neighbour
-Equivalence with the resynthesized        proved                    ``equiv`` and ``rtl`` pass
-patched RTL and with the RTL
-Setup at SS, 5% OCV, 33 ps, core period   slack 0                   sign-off: +36.6 ps top (partitions as 1.3); flat: +13.02
-1.000 ns                                                            ps, on the changed pop
-Hold at FF, 8 ps, every mode              slack 0                   sign-off: +9.1 ps top; flat: +4.57 ps
-Clock insertion and skew, both levels     at most 595 ps and 100    496.0 ps and 75.5 ps (flat timing)
-                                          ps
-Spare cells left at the top               none                      228 of 234; 1,697 over the block
-Record and playback at ``period_ns=1.0``  at least 1,200 MB/s       1,427 and 1,394 MB/s
-Power (TT, bench workload, with           none                      180.8 mW
-partitions)
-========================================  ========================  ========================================================
+===================================================================  ====================  ===============================================
+Target at 1 GHz                                                      Limit                 Measured (record ``release_1_4``)
+===================================================================  ====================  ===============================================
+The fix: a report meeting the read of a full ``FAIL_QUEUE`` is kept  bench run fails on    the ``fail_queue`` run fails on the 1.3 RTL (5
+                                                                     1.3, passes on 1.4    errors, all at the execute cycle) and passes on
+                                                                                           the 1.4 RTL at 1.000 and 1.111 ns, and on the
+                                                                                           final netlist
+Cells added, removed, moved, resized                                 0 each                0, 0, 0, 0 (sign-off's frozen check,
+                                                                                           ``base_layers`` kept)
+Nets rerouted                                                        plan 14, at most 24   15: the 14 of the plan and one neighbour
+Equivalence with the resynthesized patched RTL and with the RTL      proved                ``equiv`` and ``rtl`` pass
+Setup at SS, 5% OCV, 33 ps, core period 1.000 ns                     slack 0               sign-off: +36.6 ps top (partitions as 1.3);
+                                                                                           flat: +13.02 ps, on the changed pop
+Hold at FF, 8 ps, every mode                                         slack 0               sign-off: +9.1 ps top; flat: +4.57 ps
+Clock insertion and skew, both levels                                at most 595 ps and    496.0 ps and 75.5 ps (flat timing)
+                                                                     100 ps
+Spare cells left at the top                                          none                  228 of 234; 1,697 over the block
+Record and playback at ``period_ns=1.0``                             at least 1,200 MB/s   1,427 and 1,394 MB/s
+Power (TT, bench workload, with partitions)                          none                  180.8 mW
+===================================================================  ====================  ===============================================
 
 6.4 Open items
 --------------
