@@ -697,6 +697,9 @@ the flip-flop among them, on the leaf net of the register bits it joins
 9. Power
 ========
 
+9.1 Supply and drop
+-------------------
+
 Macro power is taken as 4 mW per 256x64 and 1.5 mW per 64x28. The power
 densities and drop shares are listed below (logic power is an estimate).
 
@@ -715,6 +718,124 @@ bump is given to sign-off as source points along the M9 straps under its 16 um
 pad, the M8 and M9 straps are sized for the scheduler's density, and the top's
 M7 vias reach the partitions' M6 pins at a pitch of 10 um or less. Sign-off's
 own drop on the routed levels is listed in the README's table of targets.
+
+9.2 Power reduction of release 1.5
+----------------------------------
+
+Release 1.5 takes the function of release 1.4 at 1 GHz with 20% less power
+at TT on the workloads of releases 1.3 and 1.4, as a drop-in with the same
+outline, pins, port budgets and clock plan. The goals are 27.0 mW for the
+channel, 33.6 mW for the scheduler and 144.6 mW for the top with the
+partitions' own figures. Every figure below is an estimate, since the kit's
+SRAM views are typical-only and the macro power of section 9.1 is assumed.
+
+9.2.1 Where release 1.4 spends its power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown below comes from sign-off's power check on the routed
+partitions of release 1.3, which release 1.4 keeps, and on the 1.4 top,
+summed by cell kind with ``flow/power/breakdown.py`` (run record
+``power_breakdown``). The assumed macro power of section 9.1 is a fixed
+16 mW in each channel and 22 mW in the scheduler, and no measure can reduce it.
+
+==========================  =========  =========
+Part (mW)                   Channel    Scheduler
+==========================  =========  =========
+Assumed macro power         16.00      22.00
+SRAM clock pins (Liberty)   11.29      11.84
+Registers                   3.56       5.46
+Clock tree buffers          1.39       2.44
+Logic and buffers           1.46       0.25
+Clock gates                 0.03       0.00
+Total                       33.73      41.99
+==========================  =========  =========
+
+The top's own cells take 3.9 mW (clock tree 1.73 mW, registers 2.01 mW),
+and its figure adds the partitions' own, so release 1.4's top comes to
+3.9 + 4 x 33.73 + 41.99 = 180.8 mW.
+
+The Liberty of every SRAM macro charges 1.345 pJ on each edge of its clock
+pin, enabled or not. The queue macros have been gated since release 1.0, so
+the 20 256x64 macros (page buffer and remap table) give about 2.7 mW each,
+10.8 mW a channel and 10.8 mW in the scheduler. On the workloads their
+enables are high in 1.9% to 3.4% of cycles in the page buffer and in 0.28%
+in the remap table. Leakage at TT is 0.5 mW in a channel and 1.0 mW in the
+scheduler, nearly all of it in the macros; the standard cells leak 5 uW a
+level, so the threshold-voltage mix is no lever at TT.
+
+9.2.2 Measures
+~~~~~~~~~~~~~~
+
+Each measure considered is listed below with its expected saving, derived
+from the breakdown and the enables' duty.
+
+===  ================================================  ==========  ==========  ========
+No.  Measure                                           Channel     Scheduler   Taken
+===  ================================================  ==========  ==========  ========
+P1   Gate the clock of each 256x64 macro by its        -10.5 mW    -10.7 mW    yes
+     collar's enable, as the queue macros are
+P2   Gate the page buffer's address and write-data     -0.3 mW     none        yes
+     registers (72 a macro) by the access term
+P3   Load enables on the other registers whose data    at most     at most     no
+     change in under 0.5% of cycles                    -1.0 mW     -5.1 mW
+P4   A smaller clock tree                              part of     part of     no
+                                                       1.39 mW     2.44 mW
+P5   Leakage by threshold voltage (LVT to RVT)         under       under       no
+                                                       0.005 mW    0.005 mW
+===  ================================================  ==========  ==========  ========
+
+P1 and P2 are taken. P1 alone brings the channel to about 23.2 mW and the
+scheduler to about 31.3 mW, 14% and 7% below their goals, and the top to
+about 3.9 + 4 x 23.2 + 31.3 = 128 mW. The top holds no macro and needs no
+measure of its own. P2 costs four clock gates a channel and removes the loads of
+288 registers from the idle cycles, where the record data and the
+collector's address otherwise enter every macro's registers. The bound of
+P3 is the clock-pin power of every such register (1,385 in a channel, most
+of them in the decoder, and 4,367 in the scheduler's lanes), which gates
+would save only in part, since one gate serves a group of registers with
+one enable; it is left out because P1 and P2 meet the goals with margin and
+each new enable adds a timed path to a gate. P4 would reopen the clock plan
+of section 8.3, and P5 gains nothing at TT, where the standard cells of a
+level leak about 5 uW.
+
+9.2.3 Effects on timing, test and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate of each 256x64 macro sits in its collar (``mmc_sram_256x64``), as
+in the 64x28 collar. Its enable is the collar's ``ce_in``, the registered
+functional enable or the registered BIST enable through the collar's
+multiplexer, and ``test_mode`` is its test enable. The page buffer's second
+gate in each macro slot clocks the address and write-data registers, with the
+same term that sets the slot's ``ce`` register as its enable.
+
+- Enable path. Both enables start at a register and pass one multiplexer or
+  one OR of four terms, so they reach the gate's latch well inside the
+  cycle. The gate's clock pin is ahead of the macro's by the gate's delay
+  (about 30 ps at SS), which the path loses against an ungated register.
+- One-cycle reads. The macro's read data still launch from its clock pin,
+  and the tree builder balances the gated pin with the registers, so the
+  reads through the collars keep the timing of release 1.4. The slack of
+  these paths is read in every run.
+- Insertion and skew. A gated branch adds the gate to the macro's path, so
+  the tree's leaf ahead of it is shorter. Insertion must stay within 595 ps
+  and skew within 100 ps across both levels (flat timing).
+- Hold at the macro pins. The macro's inputs need about 50 ps of hold. If
+  the gated pin arrives later than the registers that drive the collar,
+  hold repair adds buffers at the macro's left edge.
+- At-speed BIST. The BIST enable passes the collar's multiplexer, so each
+  macro is clocked in every BIST cycle that accesses it, and the read
+  compare registers stay on the ungated clock. BIST is run on the final
+  netlists within the 50,000-cycle limit.
+- Scan. ``test_mode`` opens every gate in shift and capture, so the page
+  buffer's registers behind the second gate shift on the gated clock. The
+  gates' enable latches are not scanned, as for the other clock gates.
+- Reset. A reset of the channel or scheduler clears the registered enables,
+  so the gates close one cycle later and the macros keep their contents.
+  The first access after a reset is clocked on the same edge as without a
+  gate.
+
+The change is a patch on the RTL of release 1.4 (``lowpower/rtl.patch``),
+and the function is judged by the bench of release 1.4 unchanged.
 
 10. Protocol models
 ===================
