@@ -24,6 +24,7 @@ include flow/handoff.mk
 include flow/cells.mk
 include eco/fail_count/fail_count.mk
 include eco/queue_pop/queue_pop.mk
+include lowpower/lowpower.mk
 include model/model.mk
 
 # ============================================================================

@@ -18,9 +18,10 @@
 # - Its floorplans are computed from the 900 MHz synthesis under build/, so
 #   that the outline, the tiles, the macros and the pins are those of 1.0.
 
-GRADES                      := 1ghz 1ghz_spares
+GRADES                      := 1ghz 1ghz_spares 1ghz_lp
 GRADE_PERIOD_PS_1ghz        := 1000
 GRADE_PERIOD_PS_1ghz_spares := 1000
+GRADE_PERIOD_PS_1ghz_lp     := 1000
 
 # Least delay of the partitions' scan inputs in the grade (specification,
 # section 8.5): the top's shortest path from a scan_in port to a partition
@@ -28,6 +29,7 @@ GRADE_PERIOD_PS_1ghz_spares := 1000
 # margin of 6 ps.
 GRADE_SCAN_IN_MIN_PS_1ghz        := 30
 GRADE_SCAN_IN_MIN_PS_1ghz_spares := 30
+GRADE_SCAN_IN_MIN_PS_1ghz_lp     := 30
 
 GRADE ?=
 ifneq ($(GRADE),)
@@ -56,9 +58,13 @@ DESIGN_SUFFIX := $(if $(GRADE),_$(or $(GRADE_DESIGN_$(GRADE)),$(GRADE)))
 # RTL of releases 1.0 and 1.1 (the latter patched in copies), and the sources
 # of the build: the grade builds the patched copies.
 RTL_SOURCES  := rtl/mmc_pkg.sv $(filter-out rtl/mmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Release 1.5 (GRADE=1ghz_lp) builds the release 1.4 function with its power
+# change, from the copies that lowpower/lowpower.mk patches.
 PATCHED_SRC  := build/mmc_top_fail_count/src
-FLOW_SOURCES := $(if $(GRADE),$(patsubst rtl/%,$(PATCHED_SRC)/rtl/%,$(RTL_SOURCES)),$(RTL_SOURCES))
-FLOW_SOURCES_READY := $(if $(GRADE),build/mmc_top_fail_count/src.done)
+LP_SRC       := build/mmc_lp/src
+GRADE_SRC    := $(if $(filter 1ghz_lp,$(GRADE)),$(LP_SRC),$(PATCHED_SRC))
+FLOW_SOURCES := $(if $(GRADE),$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_SOURCES)),$(RTL_SOURCES))
+FLOW_SOURCES_READY := $(if $(GRADE),$(GRADE_SRC:/src=/src.done))
 
 # Area that the layout's timing repair may spend for speed, in percent of the
 # area for 1% of the period, per level (tools/layout.tcl); empty leaves the
@@ -78,8 +84,9 @@ unexport MMC_REPAIR_AREA_PER_PERIOD
 
 # Release 1.3 is the grade with spare cells (GRADE=1ghz_spares, specification
 # section 8.6): clusters per level, about 1.5% of the level's standard cells
-# in 13-cell clusters. GRADE=1ghz builds release 1.2 without them.
-SPARE_GRADES            := 1ghz_spares
+# in 13-cell clusters. GRADE=1ghz builds release 1.2 without them, and
+# release 1.5 (GRADE=1ghz_lp) has the same plan.
+SPARE_GRADES            := 1ghz_spares 1ghz_lp
 SPARES                  := $(filter $(GRADE),$(SPARE_GRADES))
 SPARE_CLUSTERS_mmc_chan  := $(if $(SPARES),22)
 SPARE_CLUSTERS_mmc_sched := $(if $(SPARES),25)
