@@ -94,7 +94,7 @@ def scan_verdict(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["bist", "scan"])
+    parser.add_argument("kind", choices=["bist", "scan", "workload"])
     parser.add_argument("level")
     parser.add_argument("folder")
     parser.add_argument("--label", required=True, help="run name in the verdict, such as RTL")
@@ -109,6 +109,9 @@ def main():
     try:
         if args.kind == "bist":
             figures = bist_verdict(args)
+        elif args.kind == "workload":
+            bench_passed(read_run(args.folder, args.kind, args.wall), args.folder)
+            figures = "bench passed"
         else:
             figures = scan_verdict(args)
     except (RunFailure, OSError) as failure:
