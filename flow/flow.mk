@@ -37,6 +37,11 @@ save_stage = STAGE_ODB=$(call stage_results,$(1))/$(2).odb \
   STAGE_DEF=$(B)/$(1)/$(3)/$(2).def STAGE_NETLIST=$(B)/$(1)/$(3)/$(2).v \
   $(call layout_tcl,$(FLOW_HOOKS)/save.tcl,$(B)/$(1)/$(3)/save.log)
 
+# $(call grade_settings,LEVEL): the grade's settings that run_flow passes to
+# every layout stage, listed in the stages' inputs so that a change reruns them
+grade_settings = place density $(or $(GRADE_PLACE_DENSITY_$(1)),of config.mk) \
+  repair price $(or $(GRADE_REPAIR_PRICE_$(1)),default)
+
 # $(call run_flow,LEVEL,TARGETS,LOG)
 run_flow = $(call layout_flow,$(1),$(if $(GRADE_REPAIR_PRICE_$(1)),MMC_REPAIR_AREA_PER_PERIOD=$(GRADE_REPAIR_PRICE_$(1))) \
   $(if $(GRADE_PLACE_DENSITY_$(1)),PLACE_DENSITY=$(GRADE_PLACE_DENSITY_$(1))) \
@@ -174,7 +179,7 @@ $(B)/$(1)/place.inputs: $(B)/$(1)/floorplan.done FORCE
 	  $$(FLOW_HOOKS)/port_buffers.tcl $$(FLOW_HOOKS)/post_global_place.tcl $$(FLOW_HOOKS)/scan_stitch.tcl \
 	  $$(FLOW_HOOKS)/place_repair.tcl $$(FLOW_HOOKS)/save.tcl \
 	  $(if $(SPARE_CLUSTERS_$(1)),$(B)/$(1)/floorplan/floorplan.json flow/spare_plan.py $$(FLOW_HOOKS)/spares.tcl), \
-	  $$(LAYOUT_DONT_USE)$(if $(SPARE_CLUSTERS_$(1)), spare clusters $(SPARE_CLUSTERS_$(1))), \
+	  $$(LAYOUT_DONT_USE)$(if $(SPARE_CLUSTERS_$(1)), spare clusters $(SPARE_CLUSTERS_$(1))) $$(call grade_settings,$(1)), \
 	  $$(call stage_results,$(1))/3_place.odb $(B)/$(1)/place/3_place.def)
 
 $(B)/$(1)/place.done: $(B)/$(1)/place.inputs
@@ -230,7 +235,7 @@ $(B)/$(1)/equiv.done: $(B)/$(1)/equiv.inputs
 $(B)/$(1)/cts.inputs: $(B)/$(1)/place.done $(call level_routed_ready,$(1)) FORCE
 	@$$(call stage_inputs,$$(call stage_results,$(1))/3_place.odb flow/$(1)/config.mk $$(FLOW_COMMON) \
 	  $$(FLOW_HOOKS)/clock.tcl $$(FLOW_HOOKS)/cts_setup.tcl $$(FLOW_HOOKS)/post_cts.tcl \
-	  $(call level_routed_views,$(1)),$$(LAYOUT_DONT_USE) $$(call clock_settings,$(1)), \
+	  $(call level_routed_views,$(1)),$$(LAYOUT_DONT_USE) $$(call clock_settings,$(1)) $$(call grade_settings,$(1)), \
 	  $$(call stage_results,$(1))/4_cts.odb $(B)/$(1)/cts/4_cts.def)
 
 $(B)/$(1)/cts.done: $(B)/$(1)/cts.inputs
@@ -244,7 +249,7 @@ $(B)/$(1)/cts.done: $(B)/$(1)/cts.inputs
 
 $(B)/$(1)/grt.inputs: $(B)/$(1)/cts.done FORCE
 	@$$(call stage_inputs,$$(call stage_results,$(1))/4_cts.odb flow/$(1)/config.mk $$(FLOW_COMMON) \
-	  $(call level_routed_views,$(1)),$$(LAYOUT_DONT_USE),$$(call stage_results,$(1))/5_1_grt.odb $(B)/$(1)/grt/5_1_grt.def)
+	  $(call level_routed_views,$(1)),$$(LAYOUT_DONT_USE) $$(call grade_settings,$(1)),$$(call stage_results,$(1))/5_1_grt.odb $(B)/$(1)/grt/5_1_grt.def)
 
 $(B)/$(1)/grt.done: $(B)/$(1)/grt.inputs
 	rm -rf $(B)/$(1)/grt && mkdir -p $(B)/$(1)/grt
@@ -259,7 +264,7 @@ $(B)/$(1)/grt.done: $(B)/$(1)/grt.inputs
 $(B)/$(1)/route.inputs: $(B)/$(1)/grt.done FORCE
 	@$$(call stage_inputs,$$(call stage_results,$(1))/5_1_grt.odb flow/$(1)/config.mk $$(FLOW_COMMON) \
 	  constraints/$(1).flow.sdc $$(FLOW_HOOKS)/clock.tcl $$(FLOW_HOOKS)/clock_trim.tcl \
-	  $(call level_routed_views,$(1)),$$(call clock_settings,$(1)), \
+	  $(call level_routed_views,$(1)),$$(call clock_settings,$(1)) $$(call grade_settings,$(1)), \
 	  $$(call stage_results,$(1))/5_route.odb $(B)/$(1)/route/5_route.def)
 
 $(B)/$(1)/route.done: $(B)/$(1)/route.inputs

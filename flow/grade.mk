@@ -78,8 +78,10 @@ GRADE_REPAIR_PRICE_mmc_top   ?=
 # Placement density of the grade's top, 0.30 at 900 MHz (flow/mmc_top/
 # config.mk). At 0.30 the grade's global route overflowed by 160 tracks, 110
 # after repair, against 128 and 100 on the 1.0 top, along the north strip;
-# at 0.27 the strip's cells spread and it ended at 86 and 75.
-GRADE_PLACE_DENSITY_mmc_top  := $(if $(GRADE),0.27)
+# at 0.27 the strip's cells spread and it ended at 86 and 75. Release 1.5's
+# first top at 0.27 overflowed by 526 and 347, most of it in the strip above
+# the east half of u_chan1, so its top is placed at 0.25.
+GRADE_PLACE_DENSITY_mmc_top  := $(if $(GRADE),$(if $(filter 1ghz_lp,$(GRADE)),0.25,0.27))
 unexport MMC_REPAIR_AREA_PER_PERIOD
 
 # Release 1.3 is the grade with spare cells (GRADE=1ghz_spares, specification
