@@ -738,17 +738,27 @@ summed by cell kind with ``flow/power/breakdown.py`` (run record
 ``power_breakdown``). The assumed macro power of section 9.1 is a fixed
 16 mW in each channel and 22 mW in the scheduler, and no measure can reduce it.
 
-==========================  =========  =========
-Part (mW)                   Channel    Scheduler
-==========================  =========  =========
-Assumed macro power         16.00      22.00
-SRAM clock pins (Liberty)   11.29      11.84
-Registers                   3.56       5.46
-Clock tree buffers          1.39       2.44
-Logic and buffers           1.46       0.25
-Clock gates                 0.03       0.00
-Total                       33.73      41.99
-==========================  =========  =========
+==========================  =========  =========  =========  =========
+Part (mW)                   Channel    Channel    Scheduler  Scheduler
+                            1.4        1.5 est.   1.4        1.5 est.
+==========================  =========  =========  =========  =========
+Assumed macro power         16.00      16.00      22.00      22.00
+SRAM clock pins (Liberty)   10.76      0.30       10.80      0.08
+SRAM leakage                0.52       0.52       1.03       1.03
+Registers                   3.56       3.3        5.46       5.46
+Clock tree buffers          1.39       1.39       2.44       2.44
+Logic and buffers           1.46       1.46       0.25       0.25
+Clock gates                 0.03       0.03       0.00       0.00
+Total                       33.73      23.0       41.99      31.3
+==========================  =========  =========  =========  =========
+
+The 1.4 columns are sign-off's figures on the routed levels. The 1.5 columns
+are estimates: the SRAM clock pins scale by the enables' duty on the same
+workloads (below), and the page buffer's registers lose the clock power of
+the 288 registers that P2 gates (section 9.2.2). The channel's workload is
+the bench run ``test=random`` with seed 2 and the PHY always ready, and the
+scheduler's is ``test=random`` with seed 1, the runs that the sign-off
+configurations of releases 1.3 and 1.4 name.
 
 The top's own cells take 3.9 mW (clock tree 1.73 mW, registers 2.01 mW),
 and its figure adds the partitions' own, so release 1.4's top comes to
@@ -759,8 +769,10 @@ pin, enabled or not. The queue macros have been gated since release 1.0, so
 the 20 256x64 macros (page buffer and remap table) give about 2.7 mW each,
 10.8 mW a channel and 10.8 mW in the scheduler. On the workloads their
 enables are high in 1.9% to 3.4% of cycles in the page buffer and in 0.28%
-in the remap table. Leakage at TT is 0.5 mW in a channel and 1.0 mW in the
-scheduler, nearly all of it in the macros; the standard cells leak 5 uW a
+in the remap table. The remap duty comes from the lookups of the scheduler
+bench's random stripe traffic and its table writes, which are far denser than
+the chip's stripe commands. Leakage at TT is 0.5 mW in a channel and 1.0 mW in
+the scheduler, nearly all of it in the macros; the standard cells leak 5 uW a
 level, so the threshold-voltage mix is no lever at TT.
 
 9.2.2 Measures
@@ -805,13 +817,17 @@ The gate of each 256x64 macro sits in its collar (``mmc_sram_256x64``), as
 in the 64x28 collar. Its enable is the collar's ``ce_in``, the registered
 functional enable or the registered BIST enable through the collar's
 multiplexer, and ``test_mode`` is its test enable. The page buffer's second
-gate in each macro slot clocks the address and write-data registers, with the
-same term that sets the slot's ``ce`` register as its enable.
+gate in each macro slot clocks the address and write-data registers. Its
+enable is the D input of the slot's ``ce`` register in every cycle, the OR of
+the slot's four grants, so every access of a burst loads its own address and
+data. Both gates are ICGx1 cells behind the ``mmc_clock_gate`` wrapper.
 
 - Enable path. Both enables start at a register and pass one multiplexer or
   one OR of four terms, so they reach the gate's latch well inside the
-  cycle. The gate's clock pin is ahead of the macro's by the gate's delay
-  (about 30 ps at SS), which the path loses against an ungated register.
+  cycle. The gate's clock pin is ahead of its loads by the gate's delay
+  (about 30 ps at SS), and the second gate's by the buffers of the subtree
+  of 72 registers below it as well, which the path loses against an ungated
+  register.
 - One-cycle reads. The macro's read data still launch from its clock pin,
   and the tree builder balances the gated pin with the registers, so the
   reads through the collars keep the timing of release 1.4. The slack of
@@ -829,13 +845,32 @@ same term that sets the slot's ``ce`` register as its enable.
 - Scan. ``test_mode`` opens every gate in shift and capture, so the page
   buffer's registers behind the second gate shift on the gated clock. The
   gates' enable latches are not scanned, as for the other clock gates.
-- Reset. A reset of the channel or scheduler clears the registered enables,
-  so the gates close one cycle later and the macros keep their contents.
+- Reset. A core reset (section 4.2) clears the registered functional
+  enables, so the gates close one cycle later and the macros keep their
+  contents. The registered BIST enables carry the same synchronous reset.
   The first access after a reset is clocked on the same edge as without a
-  gate.
+  gate. An APB reset reaches no gate, since every gate and enable is in the
+  ``clk`` domain.
 
-The change is a patch on the RTL of release 1.4 (``lowpower/rtl.patch``),
-and the function is judged by the bench of release 1.4 unchanged.
+The gates leave no flip-flop and no port added, so the chains keep their
+lengths, and the gates' enable pins are observed by no scan cell. A gate
+that stayed open would pass the bench and BIST unseen, so each macro's clock
+power is read one instance at a time in the sign-off power run.
+
+9.2.4 Build
+~~~~~~~~~~~
+
+The change is a patch of its own (``lowpower/rtl.patch``) on the RTL of
+release 1.4, which is the frozen RTL with the patches of releases 1.1 and
+1.4, applied to copies under ``build/mmc_lp/src``. The function is judged by
+the bench of release 1.4 unchanged. Because the spare clusters of section
+8.6 hold no clock gate, the change needs new base layers at every level:
+release 1.5 synthesizes and lays out all three levels again as the grade
+``GRADE=1ghz_lp`` under ``build/grade_1ghz_lp``, on the floorplan, pins and
+tiles of release 1.0, with the spare plan of section 8.6, and is judged by
+the configurations ``signoff/*_1ghz_lp.toml``, which hold the power goals.
+In release 1.5 the read register of the release 1.4 fix is an ordinary scan
+flip-flop in a chain.
 
 10. Protocol models
 ===================
