@@ -25,6 +25,8 @@ include flow/cells.mk
 include eco/fail_count/fail_count.mk
 include eco/queue_pop/queue_pop.mk
 include lowpower/lowpower.mk
+include tools/activity.mk
+include flow/power/power.mk
 include model/model.mk
 
 # ============================================================================
@@ -41,15 +43,16 @@ check-placed:
 
 # lock, design description, bench runs and their coverage of each level,
 # lock, design and bench of the release 1.1 ECO on its patched copies, of
-# every level of the 1 GHz grade (benches at period_ns=1.0), and of the
-# release 1.4 top on its own patched copies; lock and design of release
-# 1.3, whose RTL and bench are the grade's
-check-function: fail-count-sources queue-pop-sources
+# every level of the 1 GHz grade (benches at period_ns=1.0), of the release
+# 1.4 top on its own patched copies and of every level of release 1.5 on
+# its copies; lock and design of release 1.3, whose RTL and bench are the
+# grade's
+check-function: fail-count-sources queue-pop-sources lp-sources
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$level.function || exit 1; \
 	done
-	for config in mmc_top_fail_count $(addsuffix _1ghz,$(LEVELS)) mmc_top_1ghz_queue_pop; do \
+	for config in mmc_top_fail_count $(addsuffix _1ghz,$(LEVELS)) mmc_top_1ghz_queue_pop $(addsuffix _1ghz_lp,$(LEVELS)); do \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$config.function || exit 1; \
 	done
@@ -84,8 +87,9 @@ SIGNOFF_SCRIPTS := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-fin
                    reset-x-final check-final check-sram-vias $(FC_SCRIPTS)
 
 # The speed grades (flow/grade.mk): 1ghz is release 1.2, 1ghz_spares
-# release 1.3. Each has its configurations, and the same project scripts on
-# its final layouts, each run as GRADE=NAME.
+# release 1.3 and 1ghz_lp release 1.5. Each has its configurations, and the
+# same project scripts on its final layouts, each run as GRADE=NAME.
+# make signoff judges releases 1.3 to 1.5; release 1.2 has signoff-1ghz.
 GRADE_SCRIPTS  := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-final bist-final \
                   reset-x-final check-final check-sram-vias
 grade_configs   = $(addsuffix _$(1),$(LEVELS))
@@ -94,6 +98,7 @@ GRADE_1GHZ_CONFIGS := $(call grade_configs,1ghz)
 GRADE_1GHZ_SCRIPTS := $(call grade_scripts,1ghz)
 SPARES_CONFIGS     := $(call grade_configs,1ghz_spares)
 SPARES_SCRIPTS     := $(call grade_scripts,1ghz_spares)
+RELEASE_GRADES     := 1ghz_spares 1ghz_lp
 
 # $(call signoff_runs,CONFIGS,SCRIPTS): the command on each configuration,
 # partitions ahead of their top, whose levels check reads their runs, then
@@ -116,16 +121,16 @@ define signoff_runs
 	! grep -q "FAIL\|ERROR\|exit [12]" $(SIGNOFF_OUT)/$(3)
 endef
 
-# The 1 GHz releases: each speed grade (release 1.2, then release 1.3 with
-# its spare cells) is built to GDS through its ECO stage, partitions first,
+# The current 1 GHz releases: release 1.3 (spare cells) and release 1.5
+# (low power) are built to GDS through their ECO stages, partitions first,
 # and release 1.4 is made by its ECO on the top of release 1.3. The command
 # then judges every configuration, and the project's own scripts run on the
 # final layouts of every release.
 signoff:
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-$(grade) &&) true
+	$(foreach grade,$(RELEASE_GRADES),$(MAKE) --no-print-directory grade-$(grade) &&) true
 	$(MAKE) --no-print-directory queue-pop
-	$(call signoff_runs,$(foreach grade,$(GRADES),$(call grade_configs,$(grade))) mmc_top_1ghz_queue_pop,$(foreach grade,$(GRADES),$(call grade_scripts,$(grade))) $(QP_SCRIPTS),summary.txt)
+	$(call signoff_runs,$(call grade_configs,1ghz_spares) mmc_top_1ghz_queue_pop $(call grade_configs,1ghz_lp),$(call grade_scripts,1ghz_spares) $(QP_SCRIPTS) $(call grade_scripts,1ghz_lp),summary.txt)
 
 # Release 1.4 alone, on the grade's layouts of release 1.3, with a summary
 # of its own
