@@ -68,8 +68,10 @@ check-mutants:
 	    --out $(CHECK_OUT)/$$level.mutants || exit 1; \
 	done
 
-# every level placed and checked, the channel's placed netlist proved equal to its RTL
+# every level placed and checked, the channel's placed netlist proved equal to
+# its RTL, and so is that of release 1.5, whose channel RTL is its own
 check-layout: flow-all equiv-mmc_chan
+	$(MAKE) --no-print-directory GRADE=1ghz_lp equiv-mmc_chan
 
 # constraints of every mode and corner on each placed level
 check-early: $(foreach level,$(LEVELS),early-$(level))
