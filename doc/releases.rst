@@ -73,10 +73,107 @@ and ``make check-sram-vias`` stands in for it and passes.
 2.3 Figures
 -----------
 
-The figures of release 1.0 are the table of targets and results in
-``README.md``, each with the run record that analyses it. Every one comes
-from the release run and was compared with its reports (run record
-``release_1_0``, section 5).
+The figures of release 1.0 are listed below against the targets, each with
+the run record that analyses it. Every one comes from the release run on a
+clean checkout of commit 33bb48e and was compared with its reports (run
+record ``release_1_0``, section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 40 16
+
+   * - Target
+     - Limit
+     - Measured
+     - Commit, record
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - mmc_chan PASS, mmc_sched PASS, mmc_top OPEN: every check passes but drc rule M4.W.3, which stands in ``signoff/pending`` as a ``tool:`` row; ``make check-sram-vias`` stands in and passes
+     - 33bb48e, ``signoff_third``
+   * - Setup at SS, 5% OCV, 33 ps uncertainty, 900 MHz
+     - slack 0
+     - sign-off: +31.1 ps chan, +48.8 ps sched, +27.5 ps top; flat over all levels: +41.8 ps
+     - 33bb48e, ``signoff_third``
+   * - Hold at FF, 8 ps uncertainty
+     - slack 0
+     - sign-off: +6.9 ps chan, +6.9 ps sched, +1.8 ps top; flat over all levels: +0.05 ps
+     - 33bb48e, ``signoff_third``
+   * - Clock insertion at any flop or macro pin, both levels
+     - at most 595 ps
+     - 492.5 ps (flat timing)
+     - 33bb48e, ``signoff_third``
+   * - Skew over both levels
+     - at most 100 ps
+     - 78.0 ps between registers joined by a path (flat timing)
+     - 33bb48e, ``signoff_third``
+   * - Port budgets: stream, PHY, APB
+     - 445 ps, 555 ps, 4.5 ns
+     - in the SDC of every mode; sign-off's slack and constrained checks pass at every level
+     - 33bb48e, ``signoff_third``
+   * - Starting utilization, channel and scheduler
+     - 54%, 52%
+     - 53.9%, 51.8% (floorplan check)
+     - 33bb48e, ``signoff_third``
+   * - Top channels between tiles
+     - at most 12 um
+     - 9.936 um
+     - 33bb48e, ``signoff_third``
+   * - SLVT share of cells
+     - at most 32%, per level and in all
+     - 0% at every level and in all (LVT and RVT only)
+     - 33bb48e, ``signoff_third``
+   * - Static IR drop, top
+     - 2.2% of the rail
+     - 1.30% VDD, 1.25% VSS (sign-off, bump sources)
+     - 33bb48e, ``signoff_third``
+   * - Static IR drop, partition
+     - 0.3% of the rail
+     - channel 0.14% VDD, 0.16% VSS; scheduler 0.19% VDD, 0.19% VSS (sign-off)
+     - 33bb48e, ``signoff_third``
+   * - Scan chains
+     - at most 450 flip-flops, inside one level
+     - 358 chan, 381 sched, 404 top (84 in the top's pclk chain); shift simulation passes on every chain of the final netlists
+     - 33bb48e, ``signoff_third``
+   * - Coverage of each level's bench
+     - 90% of lines and branches
+     - chan 99.2% and 99.2%, sched 100% and 100%, top 99.7% and 99.4% (in CI)
+     - 33bb48e, ``signoff_third``
+   * - Stripe command to the channel input registers
+     - at most 8 cycles
+     - 6
+     - 33bb48e, ``signoff_third``
+   * - Sustained record
+     - at least 1,200 MB/s
+     - 1,423 MB/s
+     - 33bb48e, ``signoff_third``
+   * - Sustained playback, 24 errors per codeword
+     - at least 1,200 MB/s
+     - 1,391 MB/s
+     - 33bb48e, ``signoff_third``
+   * - Memory BIST on 24 macros
+     - at most 50,000 cycles
+     - 5,135, in RTL and on the final netlist of every level
+     - 33bb48e, ``bist_scan``, ``signoff_third``
+   * - Cells, channel (planned 23,000)
+     - ceiling 46,000
+     - 17,241 synthesized, 18,925 routed
+     - 33bb48e, ``route_third``
+   * - Cells, scheduler (planned 18,000)
+     - ceiling 36,000
+     - 19,866 synthesized, 21,786 routed
+     - 33bb48e, ``route_third``
+   * - Cells, top's own (planned 12,000)
+     - ceiling 24,000
+     - 11,620 synthesized, 15,921 routed
+     - 33bb48e, ``route_third``
+   * - Cells in all, four channels (planned 122,000)
+     - estimate
+     - 113,407 routed, 7% under
+     - 33bb48e, ``route_third``
+   * - Die outline
+     - stated at RTL freeze
+     - 582.336 x 130.68 um = 76,100 um2 (specification, section 8.1.1), at most 76,100 um2 in the limits
+     - 33bb48e, ``signoff_third``
 
 The channel is under its cell estimate with the codec parallelism at its
 largest allowed value (6 bits per cycle), because the codec is smaller than

@@ -93,6 +93,13 @@ queue_pop E1   mmc_top     ECO stage       -27.09 ps (ECO)         -109.4 ps   +
 queue_pop E2   mmc_top     ECO stage       -103.48 ps (ECO)        -1,801 ps   +0.95 ps  71 tracks     0      12 nets, select from BUFx2  queue_pop_eco
 queue_pop E3   mmc_top     ECO stage       +13.02 ps (ECO)         0           +0.95 ps  71 tracks     0      14 nets, six spares         queue_pop_eco
 queue_pop E3   all levels  flat timing     +13.02 ps               0           +4.57 ps  none          none   insertion 496.0, skew 75.5  queue_pop_eco
+power 1.4      each level  sign-off power  none                    none        none      none          none   33.73, 41.99, 3.93 mW       power_breakdown
+estimate CTS   chan+sched  clock tree      none                    none        none      none          none   1.5: 6.42 and 9.29 mW       power_breakdown
+lp L1          mmc_chan    ECO stage       -17.5 ps (flow)         -126.6 ps   +7.8 ps   14 tracks     0      22.41 mW at sign-off        low_power
+lp L1          mmc_sched   ECO stage       -21.4 ps (flow)         -108.1 ps   +3.0 ps   0             0      31.20 mW at sign-off        low_power
+lp L1          mmc_top     final           +3.4 ps (flow)          0           +5.8 ps   526 tracks    0      u_chan3 491.7 ps, failed    low_power
+lp L2          mmc_top     ECO stage       +26.6 ps (flow)         0           +5.8 ps   157 tracks    0      density 0.25, aligned       low_power
+lp L2          all levels  flat timing     +31.09 ps               0           +3.91 ps  none          none   insertion 492.4, skew 68.3  low_power
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -160,4 +167,8 @@ queue_pop_eco      release 1.4, the FAIL_QUEUE pop in metal alone: choice of the
 release_1_4        the release 1.4 run from a clean checkout: sign-off of the
                    three 1 GHz releases, hand-off views of 1.3 and 1.4, the
                    release bars of 1.4, and the table of the two tops
+power_breakdown    power of release 1.4 by unit, cell kind and Vt, the macro
+                   enables' duty, and the estimate before routing
+low_power          release 1.5: function, power before routing, the layout
+                   runs of the partitions and the two tops, sign-off figures
 =================  ==============================================================
