@@ -41,22 +41,21 @@ check-placed:
 	$(MAKE) --no-print-directory -j 1 check-layout check-early
 	$(MAKE) --no-print-directory -j 1 scan-shift SCAN_STAGE=place
 
-# lock, design description, bench runs and their coverage of each level,
-# lock, design and bench of the release 1.1 ECO on its patched copies, of
-# every level of the 1 GHz grade (benches at period_ns=1.0), of the release
-# 1.4 top on its own patched copies and of every level of release 1.5 on
-# its copies; lock and design of release 1.3, whose RTL and bench are the
-# grade's
+# lock, design description, bench runs and their coverage of each level;
+# lock, design and bench of every level of release 1.5 on its patched
+# copies (benches at period_ns=1.0); lock and design of releases 1.1 to 1.4,
+# whose RTL and benches are frozen and locked, so that their bench runs,
+# which the whole sign-off runs repeat, stay out of CI's 20 minutes
 check-function: fail-count-sources queue-pop-sources lp-sources
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$level.function || exit 1; \
 	done
-	for config in mmc_top_fail_count $(addsuffix _1ghz,$(LEVELS)) mmc_top_1ghz_queue_pop $(addsuffix _1ghz_lp,$(LEVELS)); do \
+	for config in $(addsuffix _1ghz_lp,$(LEVELS)); do \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$config.function || exit 1; \
 	done
-	for config in $(addsuffix _1ghz_spares,$(LEVELS)); do \
+	for config in mmc_top_fail_count $(addsuffix _1ghz,$(LEVELS)) mmc_top_1ghz_queue_pop $(addsuffix _1ghz_spares,$(LEVELS)); do \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$config.function || exit 1; \
 	done
