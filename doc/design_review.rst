@@ -212,29 +212,35 @@ the findings below, which were fixed in the plan before its sign-off runs.
 ====  ========================================  ========  ========================================  ==============================================  ======================
 Id    Failing case                              Severity  Fix                                       Covered by                                      Where it ran
 ====  ========================================  ========  ========================================  ==============================================  ======================
-G1    The plan does not say how the change is   medium    Specification 9.2.4: the patch applies    The release 1.5 bench (that of release 1.4,     CI bench; low_power
-      built. The spare clusters hold no clock             to the release 1.4 RTL (the frozen RTL    with ``test=fail_queue``) on its RTL, and the
-      gate, so a metal-only change cannot make            with the patches of releases 1.1 and      sign-off of every level of ``GRADE=1ghz_lp``
-      it, and a patch on the frozen RTL alone             1.4), and every level is built again      with its gatesim runs; the floorplan and
-      would lose the release 1.4 pop fix.                 as ``GRADE=1ghz_lp`` with spares.         scan-target check with the spares.
-G2    The page buffer's second gate drives 72   low       The lead is stated as the gate and its    Sign-off's slack and clock-gating checks in     low_power
+C1    The plan does not say how the change is   medium    Specification 9.2.4 states that the       The release 1.5 bench (that of release 1.4,     CI bench; low_power
+      built. The spare clusters hold no clock             patch applies to the release 1.4 RTL      with ``test=fail_queue``) on its RTL, and the
+      gate, so a metal-only change cannot make            (the frozen RTL with the patches of       sign-off of every level of ``GRADE=1ghz_lp``
+      it, and a patch on the frozen RTL alone             releases 1.1 and 1.4) and that every      with its gatesim runs; the floorplan and
+      would lose the release 1.4 pop fix.                 level is built again as                   
+                                                          ``GRADE=1ghz_lp`` with spares.            scan-target check with the spares.
+C2    The page buffer's second gate drives 72   low       The lead is stated as the gate and its    Sign-off's slack and clock-gating checks in     low_power
       register clock pins, so its clock pin               subtree; the tree builder buffers the     every mode, its electrical check, and the
       leads its loads by buffers as well as               subtree.                                  flat-timing script (insertion against 595 ps,
       the gate, more than the 30 ps stated.                                                         skew against 100 ps).
-G3    "The term that sets ce" could be read     low       The enable is defined as the D input of   The channel and top bench runs on the RTL and   CI bench; low_power
+C3    "The term that sets ce" could be read     low       The enable is defined as the D input of   The channel and top bench runs on the RTL and   CI bench; low_power
       as the first grant of a burst alone, so             the slot's ``ce`` register in every       on the final netlists (record and playback
       a 128-word sector would repeat its first            cycle, the OR of its four grants.         with data compare).
       address and data.
-G4    The reset case names a channel or         low       Reworded to the core reset; the APB       The bench's reset runs (``test=reset``,         CI bench; low_power
+C4    The reset case names a channel or         low       Reworded to the core reset; the APB       The bench's reset runs (``test=reset``,         CI bench; low_power
       scheduler reset, which section 4.2 does             reset reaches no gate; the BIST enable    ``r4_core_reset``, ``r5_resets``) on RTL and
       not define, and leaves the APB reset and            registers are stated to reset             final netlists; the four-state reset script
       the BIST enable registers unsaid.                   synchronously.                            on the final netlists.
-G5    The breakdown's SRAM row holds leakage    low       Leakage split into its own row, the       Sign-off's power check on every level, summed   power_breakdown;
+C5    The breakdown's SRAM row holds leakage    low       Leakage split into its own row, the       Sign-off's power check on every level, summed   power_breakdown;
       with the clock pins, and the plan gives             expected 1.5 figures given per level      by ``flow/power/breakdown.py``.                 low_power
       no expected figure after the change, nor            beside the workloads they come from.
       the workloads.
-G6    No test shows that a gate closes: a gate  low       Each macro's clock-pin power is read      Sign-off's power check of each level, with      low_power
+C6    No test shows that a gate closes: a gate  low       Each macro's clock-pin power is read      Sign-off's power check of each level, with      low_power
       stuck open passes the bench, BIST and               one instance at a time in the sign-off    each macro's figure from its
       scan, and one open gate in the                      power run; a gate that stayed open        ``power/instances.tsv``.
       scheduler would miss its goal.                      would show its full 2.69 mW.
 ====  ========================================  ========  ========================================  ==============================================  ======================
+
+Every covering run of the rows above but the bench of CI was repeated in the
+release run from a clean checkout (record ``release_1_5``): the sign-off of
+every level with its gate-level runs and power, flat timing, the four-state
+reset check, and the floorplan and scan-target check.

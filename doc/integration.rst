@@ -294,7 +294,8 @@ Level                              Power       Of it, SRAMs or tiles   Bench run
 ``mmc_top`` with its five tiles    171.4 mW    168.0 mW in the tiles   as above
 =================================  ==========  ======================  ===================================
 
-Only the top's own logic is measured on the sustained workload. The
+Release 1.5's figures, with its SRAM clocks gated, are listed in section
+7.5. Only the top's own logic is measured on the sustained workload. The
 partitions' benches have no sustained workload of their own, so each
 partition's sign-off file names its random traffic run at full pace. The
 SRAMs dominate either way. Each is charged the
@@ -567,6 +568,42 @@ alone. The change took one spare flip-flop, which joins a leaf of the clock
 tree, and five spare gates of one cluster, 14 rerouted nets and one
 neighbour, and kept every timing target (run record ``queue_pop_eco``).
 
+7.5 Release 1.5 views and power
+-------------------------------
+
+``make handoff-1ghz_lp`` (and ``make handoff``) builds the views of release
+1.5 into ``build/grade_1ghz_lp/handoff/`` with the names of the table above,
+read back by the same sessions, the spare lists among them. Release 1.5 is a
+drop-in for release 1.4. Its outline, tiles, pins, port budgets, clock
+latency at the ports, supply and bump pattern, test interface and spare plan
+are those of release 1.3, and its function is release 1.4's. Its layouts,
+netlists, parasitics and timing views are its own, since every level was
+built again.
+
+The chip sees two differences. The first is power at TT on the sign-off
+workloads, listed below from the release 1.5 sign-off runs (record
+``low_power``), all estimates (section 8).
+
+===============================  ===========  ===========  ======================
+Level                            Release 1.4  Release 1.5  Of it, assumed macros
+===============================  ===========  ===========  ======================
+``mmc_chan``, each of four       33.7 mW      22.4 mW      16.0 mW
+``mmc_sched``                    42.0 mW      31.2 mW      22.0 mW
+``mmc_top``, its own cells       3.9 mW       4.1 mW       none
+``mmc_top`` with its five tiles  180.8 mW     124.9 mW     86.0 mW
+===============================  ===========  ===========  ======================
+
+The second is that the clock pin of every 256x64 macro now sits behind a
+clock gate in its collar (``ICGx1_ASAP7_75t_R``), enabled only in cycles
+that access the macro, as the 64x28 macros already were, and that each
+page-buffer slot clocks its address and write-data registers through a gate
+of its own. The gates lie inside the partitions, so the chip's clock plan
+and the partitions' clock pins are unchanged. ``test_mode`` high opens every
+gate, so scan shift and capture clock the macros in every cycle, and BIST
+opens each gate in the cycles that access its macro. A chip-level power or
+IR analysis must take the macros' activity from a simulation of the gated
+netlist, not a constant clock on their pins.
+
 8. Estimates
 ============
 
@@ -617,6 +654,15 @@ the changed FAIL_QUEUE pop, and a hold slack of +4.57 ps at FF, and its
 top's ``tool:`` row counts 2,436 markers, as release 1.3's does. Six of the
 top's 234 spares are used, and the old pop register stays in its scan chain
 with no functional load.
+
+Release 1.5, the low-power implementation (records ``low_power`` and
+``release_1_5``), shares the items of release 1.3 but for its own figures:
+its top's ``tool:`` row counts 2,362 markers, its thinnest flat figure is a
+hold slack of +3.91 ps at FF, and its global route ends at 157 tracks of
+overflow (126 after repair). Its power figures rest on the same typical-only
+SRAM views and assumed macro power as before, and no test but the power of
+each macro in the sign-off runs shows that a clock gate closes. The read
+register of the release 1.4 fix is an ordinary scan flip-flop in its chain.
 
 The items below are open at release 1.0, and at release 1.1, whose top
 carries the same ``tool:`` row (2,792 markers, record ``release_1_1``) and

@@ -5,7 +5,7 @@ Antvireo-MMC releases
 Antvireo-MMC is released as commits of this repository, each at full size on
 its three levels: the top ``mmc_top``, the scheduler partition ``mmc_sched``
 and the channel partition ``mmc_chan``, which is placed four times. Releases
-1.0 and 1.1 run the core clock at 900 MHz. Releases 1.2 to 1.4 run it at
+1.0 and 1.1 run the core clock at 900 MHz. Releases 1.2 to 1.5 run it at
 1 GHz in the same outline, with the same pins and port budgets.
 
 A release run starts from a clean checkout of the release commit with an
@@ -616,3 +616,80 @@ Power (TT, bench workload, with partitions)                          none       
 The open items of release 1.4 are those of release 1.3, with its top's
 ``tool:`` row at 2,436 markers. The old pop register stays in its scan chain
 with no functional load.
+
+7. Release 1.5
+==============
+
+7.1 Content
+-----------
+
+Release 1.5 is commit ``4d19709``, the function of release 1.4 built again
+at 1 GHz with 20% less power as its goal, a drop-in for release 1.4 with the
+same outline, tiles, pins, port budgets and clock plan. The clock of each of
+the 20 256x64 macros is gated in its collar by the macro's enable, and each
+page-buffer slot gates the clock of its address and write-data registers
+(specification, section 9.2, whose plan was written before the first layout
+run and reviewed in the design review, section 5). The change is a
+patch of its own, ``lowpower/rtl.patch``, on copies of the release 1.4
+sources under ``build/mmc_lp/src``. The bench is that of release 1.4,
+locked, and passes unchanged.
+
+Every level is synthesized and laid out again as ``GRADE=1ghz_lp`` under
+``build/grade_1ghz_lp/``, with the spare plan of the specification,
+section 8.6, and its own
+threshold-voltage mix, clock trees, hold repair, routing and ECO stage. The
+top is placed at a density of 0.25 (0.27 in releases 1.2 to 1.4), since its
+first run overflowed in the north strip and missed the partition alignment
+(run record ``low_power``). ``make GRADE=1ghz_lp POWER_STAGE=cts
+power-estimate-LEVEL`` estimates a partition's power before routing. The
+sign-off configurations are ``signoff/*_1ghz_lp.toml``, which include the
+locked limits with the power goals.
+
+7.2 Verdicts
+------------
+
+``make signoff`` (with ``--record``, 104 minutes, building and judging
+releases 1.3, 1.4 and 1.5), ``make handoff-1ghz_lp`` and ``signoff run
+--release`` on the three configurations of release 1.5 ran once each (run
+record ``release_1_5``). Releases 1.3 and 1.4 rebuilt byte for byte in that
+run. The verdicts of release 1.5 are listed below.
+
+============================  ========================  ======================================
+Configuration                 make signoff              Release bars
+============================  ========================  ======================================
+``mmc_chan_1ghz_lp``          SIGNOFF PASS              SIGNOFF PASS
+``mmc_sched_1ghz_lp``         SIGNOFF PASS              SIGNOFF PASS
+``mmc_top_1ghz_lp``           SIGNOFF OPEN on drc       SIGNOFF FAIL on drc alone (29 passed)
+============================  ========================  ======================================
+
+The partitions are signed off. The top is not signed off, since it is open
+on the drc ``tool:`` row alone, with 2,362 markers of rule M4.W.3, every
+one inside the footprint of one of the 24 SRAMs, and ``make GRADE=1ghz_lp
+check-sram-vias`` stands in and passes. Every project script passes on the
+final layouts of release 1.5.
+
+7.3 Figures
+-----------
+
+The figures of release 1.5 are the README's table of targets and results.
+Those of releases 1.4 and 1.5 are compared per level in run record
+``release_1_5``, section 3. Power falls from 33.73 to 22.41 mW in a
+channel, from 41.99 to 31.20 mW in the scheduler and from 180.83 to
+124.93 mW at the top, 34%, 26% and 31% less, against goals of 20%. All
+power figures are estimates, since they rest on the kit's typical-only SRAM
+views and the specification's assumed macro power.
+
+7.4 Open items
+--------------
+
+The open items of release 1.5 are those of release 1.4, with its top's
+``tool:`` row at 2,362 markers, and the items below.
+
+* The top's global route overflows by 157 tracks, 126 after repair,
+  against 97 and 71 in release 1.3, with no violation after detailed
+  routing (run record ``low_power``).
+* No test shows that a clock gate closes but the power of each macro in the
+  sign-off runs (design review, finding C6).
+* The channel's registers spread over 35.5 ps around their mean, against
+  25.2 ps in release 1.3, since the 288 registers behind the input gates
+  arrive last.

@@ -753,9 +753,9 @@ Total                       33.73      23.0       41.99      31.3
 ==========================  =========  =========  =========  =========
 
 The 1.4 columns are sign-off's figures on the routed levels. The 1.5 columns
-are estimates: the SRAM clock pins scale by the enables' duty on the same
-workloads (below), and the page buffer's registers lose the clock power of
-the 288 registers that P2 gates (section 9.2.2). The channel's workload is
+are estimates, in which the SRAM clock pins scale by the enables' duty on
+the same workloads (below) and the page buffer's registers lose the clock
+power of the 288 registers that P2 gates (section 9.2.2). The channel's workload is
 the bench run ``test=random`` with seed 2 and the PHY always ready, and the
 scheduler's is ``test=random`` with seed 1, the runs that the sign-off
 configurations of releases 1.3 and 1.4 name.
@@ -772,8 +772,8 @@ enables are high in 1.9% to 3.4% of cycles in the page buffer and in 0.28%
 in the remap table. The remap duty comes from the lookups of the scheduler
 bench's random stripe traffic and its table writes, which are far denser than
 the chip's stripe commands. Leakage at TT is 0.5 mW in a channel and 1.0 mW in
-the scheduler, nearly all of it in the macros; the standard cells leak 5 uW a
-level, so the threshold-voltage mix is no lever at TT.
+the scheduler, nearly all of it in the macros, and the standard cells leak
+5 uW a level. The threshold-voltage mix therefore cannot reduce power at TT.
 
 9.2.2 Measures
 ~~~~~~~~~~~~~~
@@ -803,12 +803,14 @@ measure of its own. P2 costs four clock gates a channel and removes the loads of
 288 registers from the idle cycles, where the record data and the
 collector's address otherwise enter every macro's registers. The bound of
 P3 is the clock-pin power of every such register (1,385 in a channel, most
-of them in the decoder, and 4,367 in the scheduler's lanes), which gates
-would save only in part, since one gate serves a group of registers with
+of them in the decoder, and 4,367 in the scheduler's lanes), less the page
+buffer's 0.32 mW that P2 takes, and gates would save it only in part, since one gate serves a group of registers with
 one enable; it is left out because P1 and P2 meet the goals with margin and
 each new enable adds a timed path to a gate. P4 would reopen the clock plan
 of section 8.3, and P5 gains nothing at TT, where the standard cells of a
-level leak about 5 uW.
+level leak about 5 uW. The sign-off runs of release 1.5 measured 22.41 mW
+in a channel, 31.20 mW in the scheduler and 124.93 mW at the top (run
+record ``release_1_5``).
 
 9.2.3 Effects on timing, test and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

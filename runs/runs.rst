@@ -95,11 +95,14 @@ queue_pop E3   mmc_top     ECO stage       +13.02 ps (ECO)         0           +
 queue_pop E3   all levels  flat timing     +13.02 ps               0           +4.57 ps  none          none   insertion 496.0, skew 75.5  queue_pop_eco
 power 1.4      each level  sign-off power  none                    none        none      none          none   33.73, 41.99, 3.93 mW       power_breakdown
 estimate CTS   chan+sched  clock tree      none                    none        none      none          none   1.5: 6.42 and 9.29 mW       power_breakdown
-lp L1          mmc_chan    ECO stage       -17.5 ps (flow)         -126.6 ps   +7.8 ps   14 tracks     0      22.41 mW at sign-off        low_power
+lp L1          mmc_chan    ECO stage       -17.5 ps (flow)         -126.6 ps   +7.8 ps   5 tracks      0      22.41 mW at sign-off        low_power
 lp L1          mmc_sched   ECO stage       -21.4 ps (flow)         -108.1 ps   +3.0 ps   0             0      31.20 mW at sign-off        low_power
-lp L1          mmc_top     final           +3.4 ps (flow)          0           +5.8 ps   526 tracks    0      u_chan3 491.7 ps, failed    low_power
-lp L2          mmc_top     ECO stage       +26.6 ps (flow)         0           +5.8 ps   157 tracks    0      density 0.25, aligned       low_power
+lp L1          mmc_top     final           +3.4 ps (flow)          0           +5.8 ps   347 tracks    0      u_chan3 491.7 ps, failed    low_power
+lp L2          mmc_top     ECO stage       +26.6 ps (flow)         0           +5.8 ps   126 tracks    0      density 0.25, aligned       low_power
 lp L2          all levels  flat timing     +31.09 ps               0           +3.91 ps  none          none   insertion 492.4, skew 68.3  low_power
+release 1.5    mmc_chan    sign-off        +20.2 ps                0           +6.7 ps   5 tracks      0      22.41 mW, goal 27.0         release_1_5
+release 1.5    mmc_sched   sign-off        +21.9 ps                0           +3.5 ps   0             0      31.20 mW, goal 33.6         release_1_5
+release 1.5    mmc_top     sign-off        +27.7 ps                0           +5.3 ps   126 tracks    2,362  124.93 mW, goal 144.6       release_1_5
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -170,5 +173,9 @@ release_1_4        the release 1.4 run from a clean checkout: sign-off of the
 power_breakdown    power of release 1.4 by unit, cell kind and Vt, the macro
                    enables' duty, and the estimate before routing
 low_power          release 1.5: function, power before routing, the layout
-                   runs of the partitions and the two tops, sign-off figures
+                   runs of the partitions and the two tops, sign-off of every
+                   level and the project's scripts on the working build
+release_1_5        the release 1.5 run from a clean checkout: sign-off of
+                   releases 1.3 to 1.5, hand-off views of 1.5, its release
+                   bars, CI alone, and the table of releases 1.4 and 1.5
 =================  ==============================================================

@@ -24,6 +24,19 @@ mmc_chan_1ghz,setup_slack_ns,0.023902
 mmc_chan_1ghz,synth_cells,17519
 mmc_chan_1ghz,timed_endpoints,27129
 mmc_chan_1ghz,wire_length_um,128061
+mmc_chan_1ghz_lp,bench_flash_bus_mbps,333.3
+mmc_chan_1ghz_lp,cell_area_um2,3442.44
+mmc_chan_1ghz_lp,core_area_um2,10306.3
+mmc_chan_1ghz_lp,die_area_um2,10749.5
+mmc_chan_1ghz_lp,excepted_endpoints,0
+mmc_chan_1ghz_lp,exceptions,6
+mmc_chan_1ghz_lp,hold_slack_ns,0.006689
+mmc_chan_1ghz_lp,period_ns,1
+mmc_chan_1ghz_lp,power_mw,22.4075
+mmc_chan_1ghz_lp,setup_slack_ns,0.02017
+mmc_chan_1ghz_lp,synth_cells,17584
+mmc_chan_1ghz_lp,timed_endpoints,27153
+mmc_chan_1ghz_lp,wire_length_um,130229
 mmc_chan_1ghz_spares,bench_flash_bus_mbps,333.3
 mmc_chan_1ghz_spares,cell_area_um2,3388.86
 mmc_chan_1ghz_spares,core_area_um2,10306.3
@@ -63,6 +76,19 @@ mmc_sched_1ghz,setup_slack_ns,0.025228
 mmc_sched_1ghz,synth_cells,19926
 mmc_sched_1ghz,timed_endpoints,29343
 mmc_sched_1ghz,wire_length_um,143640
+mmc_sched_1ghz_lp,bench_stripe_latency_cycles,6
+mmc_sched_1ghz_lp,cell_area_um2,3390.84
+mmc_sched_1ghz_lp,core_area_um2,9626.53
+mmc_sched_1ghz_lp,die_area_um2,11779.7
+mmc_sched_1ghz_lp,excepted_endpoints,0
+mmc_sched_1ghz_lp,exceptions,6
+mmc_sched_1ghz_lp,hold_slack_ns,0.003502
+mmc_sched_1ghz_lp,period_ns,1
+mmc_sched_1ghz_lp,power_mw,31.1984
+mmc_sched_1ghz_lp,setup_slack_ns,0.021947
+mmc_sched_1ghz_lp,synth_cells,19889
+mmc_sched_1ghz_lp,timed_endpoints,29355
+mmc_sched_1ghz_lp,wire_length_um,141527
 mmc_sched_1ghz_spares,bench_stripe_latency_cycles,6
 mmc_sched_1ghz_spares,cell_area_um2,3407.26
 mmc_sched_1ghz_spares,core_area_um2,9626.53
@@ -109,6 +135,23 @@ mmc_top_1ghz,setup_slack_ns,0.056693
 mmc_top_1ghz,synth_cells,11617
 mmc_top_1ghz,timed_endpoints,30268
 mmc_top_1ghz,wire_length_um,370378
+mmc_top_1ghz_lp,bench_bist_cycles,5135
+mmc_top_1ghz_lp,bench_flash_bus_mbps,333.3
+mmc_top_1ghz_lp,bench_playback_mbps,1394
+mmc_top_1ghz_lp,bench_record_mbps,1427
+mmc_top_1ghz_lp,cell_area_um2,2943.45
+mmc_top_1ghz_lp,core_area_um2,71782.6
+mmc_top_1ghz_lp,die_area_um2,76099.7
+mmc_top_1ghz_lp,excepted_endpoints,516
+mmc_top_1ghz_lp,exceptions,27
+mmc_top_1ghz_lp,hold_slack_ns,0.005263
+mmc_top_1ghz_lp,max_delays_ns,11
+mmc_top_1ghz_lp,period_ns,1
+mmc_top_1ghz_lp,power_mw,124.926
+mmc_top_1ghz_lp,setup_slack_ns,0.027745
+mmc_top_1ghz_lp,synth_cells,11782
+mmc_top_1ghz_lp,timed_endpoints,30268
+mmc_top_1ghz_lp,wire_length_um,381717
 mmc_top_1ghz_queue_pop,bench_bist_cycles,5135
 mmc_top_1ghz_queue_pop,bench_flash_bus_mbps,333.3
 mmc_top_1ghz_queue_pop,bench_playback_mbps,1394
