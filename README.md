@@ -8,45 +8,42 @@ stream back in order. A scheduler interleaves program, read and erase over
 eight dies per channel by their busy times, through a 1,024-entry bad-block
 and spare-die table. The block is built in ASAP7 for a 900 MHz core clock,
 with memory BIST and full scan, and in a 1 GHz speed grade of the same
-outline. It has three levels: the top `mmc_top`, the scheduler partition
+outline, whose latest release (1.5) gates the SRAM clocks for 31% less
+power. It has three levels: the top `mmc_top`, the scheduler partition
 `mmc_sched` and the channel partition `mmc_chan`, which is placed four times.
 
-![Routed top level: the five tiles with their SRAM macros, the north and south strips and the port groups](runs/pictures/mmc_top_readme.png)
+![Routed top level of release 1.5: the five tiles with their SRAM macros, the north and south strips, the spare cells and the port groups](runs/pictures/mmc_top_1ghz_lp_readme.png)
 
 ## Targets and results
 
 The targets of the specification are listed below against the measured
-results. Every figure comes from one `make signoff` run on a clean checkout
-of commit 33bb48e, the release 1.0 run (record `release_1_0`), and the last
-column names the commit and the run record in `runs/` that analyses it.
+results of release 1.5, the head of the product line. Every figure comes
+from one `make signoff` run on a clean checkout of commit 4d19709 (record
+`release_1_5`), with its flat timing and scripts, unless the row says
+otherwise. Release 1.0's table at 900 MHz is in
+[doc/releases.rst](doc/releases.rst), section 2.3.
 
-| Target | Limit | Measured | Commit, record |
+| Target | Limit | Measured, release 1.5 | Record |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | mmc_chan PASS, mmc_sched PASS, mmc_top OPEN: every check passes but drc rule M4.W.3, which stands in `signoff/pending` as a `tool:` row; `make check-sram-vias` stands in and passes | 33bb48e, `signoff_third` |
-| Setup at SS, 5% OCV, 33 ps uncertainty, 900 MHz | slack 0 | sign-off: +31.1 ps chan, +48.8 ps sched, +27.5 ps top; flat over all levels: +41.8 ps | 33bb48e, `signoff_third` |
-| Hold at FF, 8 ps uncertainty | slack 0 | sign-off: +6.9 ps chan, +6.9 ps sched, +1.8 ps top; flat over all levels: +0.05 ps | 33bb48e, `signoff_third` |
-| Clock insertion at any flop or macro pin, both levels | at most 595 ps | 492.5 ps (flat timing) | 33bb48e, `signoff_third` |
-| Skew over both levels | at most 100 ps | 78.0 ps between registers joined by a path (flat timing) | 33bb48e, `signoff_third` |
-| Port budgets: stream, PHY, APB | 445 ps, 555 ps, 4.5 ns | in the SDC of every mode; sign-off's slack and constrained checks pass at every level | 33bb48e, `signoff_third` |
-| Starting utilization, channel and scheduler | 54%, 52% | 53.9%, 51.8% (floorplan check) | 33bb48e, `signoff_third` |
-| Top channels between tiles | at most 12 um | 9.936 um | 33bb48e, `signoff_third` |
-| SLVT share of cells | at most 32%, per level and in all | 0% at every level and in all (LVT and RVT only) | 33bb48e, `signoff_third` |
-| Static IR drop, top | 2.2% of the rail | 1.30% VDD, 1.25% VSS (sign-off, bump sources) | 33bb48e, `signoff_third` |
-| Static IR drop, partition | 0.3% of the rail | channel 0.14% VDD, 0.16% VSS; scheduler 0.19% VDD, 0.19% VSS (sign-off) | 33bb48e, `signoff_third` |
-| Scan chains | at most 450 flip-flops, inside one level | 358 chan, 381 sched, 404 top (84 in the top's pclk chain); shift simulation passes on every chain of the final netlists | 33bb48e, `signoff_third` |
-| Coverage of each level's bench | 90% of lines and branches | chan 99.2% and 99.2%, sched 100% and 100%, top 99.7% and 99.4% (in CI) | 33bb48e, `signoff_third` |
-| Stripe command to the channel input registers | at most 8 cycles | 6 | 33bb48e, `signoff_third` |
-| Sustained record | at least 1,200 MB/s | 1,423 MB/s | 33bb48e, `signoff_third` |
-| Sustained playback, 24 errors per codeword | at least 1,200 MB/s | 1,391 MB/s | 33bb48e, `signoff_third` |
-| Memory BIST on 24 macros | at most 50,000 cycles | 5,135, in RTL and on the final netlist of every level | 33bb48e, `bist_scan`, `signoff_third` |
-| Cells, channel (planned 23,000) | ceiling 46,000 | 17,241 synthesized, 18,925 routed | 33bb48e, `route_third` |
-| Cells, scheduler (planned 18,000) | ceiling 36,000 | 19,866 synthesized, 21,786 routed | 33bb48e, `route_third` |
-| Cells, top's own (planned 12,000) | ceiling 24,000 | 11,620 synthesized, 15,921 routed | 33bb48e, `route_third` |
-| Cells in all, four channels (planned 122,000) | estimate | 113,407 routed, 7% under | 33bb48e, `route_third` |
-| Die outline | stated at RTL freeze | 582.336 x 130.68 um = 76,100 um2 (specification, section 8.1.1), at most 76,100 um2 in the limits | 33bb48e, `signoff_third` |
-
-The later releases' figures, and why the cell counts differ from the plan,
-are given in [doc/releases.rst](doc/releases.rst).
+| Sign-off verdict | SIGNOFF PASS | mmc_chan PASS, mmc_sched PASS, mmc_top OPEN on drc rule M4.W.3 alone, a `tool:` row of `signoff/pending` for which `make GRADE=1ghz_lp check-sram-vias` stands in and passes | `release_1_5` |
+| Power at TT on the sign-off workloads (estimate) | chan 27.0, sched 33.6, top 144.6 mW | 22.41, 31.20, 124.93 mW (release 1.4: 33.73, 41.99, 180.83) | `release_1_5`, `low_power` |
+| Setup at SS, 5% OCV, 33 ps uncertainty, 1 GHz | slack 0 | sign-off: +20.2 ps chan, +21.9 ps sched, +27.7 ps top; flat: +31.09 ps | `release_1_5` |
+| Hold at FF, 8 ps uncertainty | slack 0 | sign-off: +6.7 ps chan, +3.5 ps sched, +5.3 ps top; flat: +3.91 ps | `release_1_5` |
+| Clock insertion at any flop or macro pin, both levels | at most 595 ps | 492.4 ps, the 24 gated macro pins among the sinks (flat timing) | `release_1_5` |
+| Skew over both levels | at most 100 ps | 68.3 ps between registers joined by a path (flat timing) | `release_1_5` |
+| Port budgets: stream, PHY, APB | 445 ps, 555 ps, 4.5 ns | in the SDC of every mode; slack and constrained checks pass at every level | `release_1_5` |
+| Starting utilization, channel and scheduler | 54%, 52% | 53.9%, 51.8% (floorplan check) | `release_1_5` |
+| Top channels between tiles | at most 12 um | 9.936 um, the floorplan of release 1.0 | `release_1_5` |
+| SLVT share of cells | at most 32%, per level and in all | 0% at every level and over the block's 128,019 standard cells, taps and end caps among them | `release_1_5` |
+| Static IR drop, top and partition | 2.2%, 0.3% of the rail | top 1.01%; channel 0.20%, scheduler 0.19% (sign-off, worst rail) | `release_1_5` |
+| Scan chains | at most 450 flip-flops, inside one level | 358 chan, 381 sched, 404 top; shift passes on every chain of the final netlists | `release_1_5` |
+| Coverage of each level's bench | 90% of lines and branches | chan 99.2% and 99.2%, sched 100% and 100%, top 99.7% and 99.4% | `release_1_5` |
+| Stripe command to the channel input registers | at most 8 cycles | 6 | `release_1_5` |
+| Record and playback at `period_ns=1.0` | at least 1,200 MB/s | 1,427 and 1,394 MB/s | `release_1_5` |
+| Memory BIST on 24 macros | at most 50,000 cycles | 5,135, in RTL and on the final netlists, through the gated macro clocks | `release_1_5` |
+| Spare cells (specification, section 8.6) | about 1.5%, reach 25 um | 286 chan, 325 sched, 234 top; reach 16.0, 15.9, 21.1 um | `release_1_5` |
+| Cells in all, four channels (planned 122,000) | estimate | 118,411 placed without taps and end caps (sign-off's count per level), 3% under | `release_1_5` |
+| Die outline, tiles and pins | those of release 1.0 | 582.336 x 130.68 um, the floorplan of release 1.0 | `release_1_5` |
 
 ## Releases
 
@@ -62,6 +59,7 @@ was built and judged once from a clean checkout with an empty `build/`, and
 | 1.2 | 1cddc44 | 1 GHz speed grade of 1.1, a drop-in of the same outline | partitions signed off, top OPEN on its drc `tool:` row | `release_1_2` |
 | 1.3 | d95a380 | 1.2 with spare cells at every level | partitions signed off, top OPEN on its drc `tool:` row | `release_1_3` |
 | 1.4 | b2ee586 | metal-only ECO on the routed 1.3 top that keeps a report meeting the read of a full `FAIL_QUEUE` | partitions of 1.3, top OPEN on its drc `tool:` row | `release_1_4` |
+| 1.5 | 4d19709 | 1.4's function built again with gated SRAM clocks, 31% less power, a drop-in for 1.4 | partitions signed off, top OPEN on its drc `tool:` row | `release_1_5` |
 
 ## Using the repository
 
@@ -71,51 +69,48 @@ The checks that CI runs (`.ci/run`) are one command:
 
 It runs the reference model's tests, the four-state reset check and the
 memory BIST on the RTL, `signoff run --only lock,design,bench,coverage` and
-`--only mutants` at every level, and `--only lock,design,bench` on the
-release 1.1 configuration and on the three of the 1 GHz grade (benches at
-`period_ns=1.0`). It places every level with its checks, proves the
-channel's placed netlist equal to its RTL, and runs `signoff run --early` on
-every placed level and the scan shift through every chain. Release 1.3 has
-the RTL, bench and design descriptions of release 1.2, so CI runs only
-`--only lock,design` on it and leaves out its bench runs. The release 1.4
-top has RTL and bench of its own (patched copies under
-`build/mmc_top_queue_pop/src/`), and CI runs `--only lock,design,bench` on
-it. CI leaves out the grades' layouts, their coverage
-and mutants, and every check that needs a routed layout. `make signoff` and
-`make signoff-900` run those.
+`--only mutants` at every level, `--only lock,design,bench` on the three
+configurations of release 1.5, whose RTL is its own (benches at
+`period_ns=1.0`), and `--only lock,design` on those of releases 1.1 to 1.4.
+It places every level with its checks, proves the placed channels of
+release 1.0 and of release 1.5 equal to their RTL, and runs `signoff run
+--early` on every placed level and the scan shift through every chain.
+The RTL and benches of releases 1.1 to 1.4 are frozen and locked, so CI
+leaves out their bench runs, which `make signoff` (release 1.4),
+`make signoff-1ghz` (release 1.2) and `make signoff-900` (release 1.1) run.
+CI also leaves out the grades' full layouts, their coverage and mutants,
+and every check that needs a routed layout, which those commands run. CI
+took 17 minutes 19 seconds alone on a clean clone with an empty HOME
+(record `release_1_5`).
 
 The sign-off of the design is one command outside CI:
 
     make signoff
 
-It builds every level of releases 1.2 and 1.3 to GDS through their ECO
-stages (under `build/grade_1ghz/` and `build/grade_1ghz_spares/`) and makes
-release 1.4 by its ECO on the release 1.3 top. It runs the `signoff`
+It builds every level of release 1.3 and of release 1.5 to GDS through their
+ECO stages (under `build/grade_1ghz_spares/` and `build/grade_1ghz_lp/`) and
+makes release 1.4 by its ECO on the release 1.3 top. It runs the `signoff`
 command on each configuration alone, the partitions first, then the
 project's own scripts on the final layouts: flat timing, the macro-pin
 report, the scan shift and the memory BIST on the final netlists, the
 four-state reset check, the floorplan and scan-target check and the SRAM via
-check. Release 1.4 keeps the partitions of release 1.3, with their
-macro-pin reports and SRAM via check. One summary line is printed per
-configuration and per script, and the command fails if any failed. A
-release run adds `SIGNOFF_FLAGS=--record`, which writes the figures to
-`runs/signoff.csv`. The release 1.4 run took 148 minutes (record
-`release_1_4`).
+check. One summary line is printed per configuration and per script, and the
+command fails if any failed. A release run adds `SIGNOFF_FLAGS=--record`,
+which writes the figures to `runs/signoff.csv`. The release 1.5 run took
+104 minutes (record `release_1_5`).
 
-`make signoff-900` judges the 900 MHz releases 1.0 and 1.1 in the same way,
-with a summary of its own (`build/signoff/summary-900.txt`). It has not been
-timed alone, and the release 1.2 run, which judged releases 1.0 to 1.2
-together, took 114 minutes (record `release_1_2`). `make signoff-1ghz`,
-`make signoff-1ghz_spares` and `make signoff-queue-pop` judge release 1.2,
-1.3 or 1.4 alone.
-
-`make handoff` writes the hand-off views of every release under `build/`
-and reads each back ([doc/integration.rst](doc/integration.rst), section 7).
-Single steps are targets of their own, such as `make final-LEVEL`,
-`flat-timing`, `scan-final`, `check-sram-vias`, `model` (the protocol models,
-about 2.5 minutes) and `picture-readme` (the picture above). The 1 GHz
-releases take them with `GRADE=1ghz` or `GRADE=1ghz_spares`, and the ECO
-releases under the prefixes `fail-count-` and `queue-pop-`.
+`make signoff-1ghz` judges release 1.2, and `make signoff-900` the 900 MHz
+releases 1.0 and 1.1, each with a summary of its own under
+`build/signoff/`. `make signoff-1ghz_spares`, `make signoff-queue-pop` and
+`make signoff-1ghz_lp` judge release 1.3, 1.4 or 1.5 alone. `make handoff`
+writes the hand-off views of every release under `build/` and reads each
+back ([doc/integration.rst](doc/integration.rst), section 7). Single steps
+are targets of their own, such as `make final-LEVEL`, `flat-timing`,
+`scan-final`, `check-sram-vias`, `power-estimate-LEVEL` (power before
+routing), `model` (the protocol models) and `picture-readme`. The 1 GHz
+releases take them with `GRADE=1ghz`, `GRADE=1ghz_spares` or
+`GRADE=1ghz_lp`, and the ECO releases under the prefixes `fail-count-` and
+`queue-pop-`.
 
 ## Open items
 
@@ -123,18 +118,20 @@ The items below are open, and [doc/releases.rst](doc/releases.rst) lists
 them per release.
 
 - The top's drc `tool:` row at every release, described below (2,792
-  markers at 1.0 and 1.1, 2,370 at 1.2, 2,436 at 1.3 and 1.4, records
-  `release_1_0` to `release_1_4`).
+  markers at 1.0 and 1.1, 2,370 at 1.2, 2,436 at 1.3 and 1.4, 2,362 at 1.5,
+  records `release_1_0` to `release_1_5`).
 - 16 mutant survivors, each with a written argument that no port shows it,
   none proved (record `mutants_second`).
 - The top's global route overflow after repair, with no violation after
-  detailed routing (100 tracks at 1.0, record `route_third`, and 71 at 1.3,
-  record `release_1_3`).
+  detailed routing (100 tracks at 1.0, record `route_third`, 71 at 1.3,
+  record `release_1_3`, and 126 at 1.5, record `low_power`).
 - The thinnest timing figures, flat hold +0.05 ps at FF in release 1.0
   (record `signoff_third`) and flat setup +13.02 ps at SS on the changed
   pop of release 1.4 (record `release_1_4`).
 - The 30 ps least delay that the 1 GHz partitions' scan inputs take from
   the top, which a change of the top must keep (specification, section 8.5).
+- No test shows a clock gate closing but the per-macro power of the
+  sign-off runs (design review C6, record `low_power`).
 - SRAM timing, power and IR drop, which rest on the kit's typical-only SRAM
   views and the specification's assumed macro power, so they are estimates
   ([doc/integration.rst](doc/integration.rst), section 8).
@@ -148,8 +145,9 @@ one `tool:` row of `signoff/pending`, drc rule M4.W.3, and fails the release
 bars (`signoff run --release`) on that item alone. Every marker lies on an
 M4 supply stripe of an SRAM inside a partition, which sign-off takes at the
 top as an empty cell, while the partitions' own runs pass the same geometry.
-`make check-sram-vias` (with `GRADE=1ghz` or `GRADE=1ghz_spares` on the
-1 GHz releases), the project's own check, stands in for the item and passes.
+`make check-sram-vias` (with `GRADE=1ghz`, `GRADE=1ghz_spares` or
+`GRADE=1ghz_lp` on the 1 GHz releases), the project's own check, stands in
+for the item and passes.
 
 ## Tools and documents
 
