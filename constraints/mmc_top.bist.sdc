@@ -22,10 +22,11 @@ set_clock_uncertainty -hold 8   [get_clocks {clk pclk}]
 # Mode
 # ============================================================================
 
-# Memory BIST runs at speed; scan and the clock gates' test enable are off
+# Memory BIST runs at speed with scan and the clock gates' test enable off.
+# bist_mode is left free, so that its path to the BIST controller's mode
+# register is timed against the test budget below.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 1 [get_ports bist_mode]
 
 # ============================================================================
 # Variation

@@ -22,10 +22,11 @@ set_clock_uncertainty -hold 8   [get_clocks {clk pclk}]
 # Mode
 # ============================================================================
 
-# Scan, the clock gates' test enable and memory BIST are off
+# Scan and the clock gates' test enable are off. bist_mode is left free, so
+# that its path to the BIST controller's mode register is timed against the
+# test budget below.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports bist_mode]
 
 # ============================================================================
 # Variation

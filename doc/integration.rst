@@ -316,13 +316,17 @@ The block is timed in three modes, each with its own SDC in
 =========  =====================  =====================  =====================================
 Mode       ``clk``                ``pclk``               Inputs held constant
 =========  =====================  =====================  =====================================
-``func``   1.111 ns               10 ns                  ``test_mode`` 0, ``scan_en`` 0,
-                                                         ``bist_mode`` 0
-``bist``   1.111 ns               10 ns                  ``test_mode`` 0, ``scan_en`` 0,
-                                                         ``bist_mode`` 1
+``func``   1.111 ns               10 ns                  ``test_mode`` 0, ``scan_en`` 0
+``bist``   1.111 ns               10 ns                  ``test_mode`` 0, ``scan_en`` 0
 ``shift``  10 ns                  10 ns                  ``test_mode`` 1, ``scan_en`` 1,
                                                          ``bist_mode`` 0
 =========  =====================  =====================  =====================================
+
+``bist_mode`` is not held in ``func`` and ``bist``, so its path to the BIST
+controller's mode register, the only register that it feeds, is timed
+against its budget of section 5.2 in both. The two SDC are otherwise the
+same. In ``shift`` every flip-flop takes its scan input, so the path is not
+a shift path.
 
 Paths between ``clk`` and ``pclk`` are bounded to one period of ``clk``
 (one shift period in ``shift``) and have no hold check, since each is a

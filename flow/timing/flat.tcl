@@ -129,6 +129,27 @@ foreach {check delay} {setup max hold min} {
 }
 
 # ============================================================================
+# Inputs that the mode leaves free
+# ============================================================================
+
+# Each must reach a register on a timed path; an input held by case analysis
+# or left without a budget has none, and stops the session.
+foreach port $::env(FLAT_FREE_INPUTS) {
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1000 \
+                -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      error "no timed $check path from $port in mode $::env(FLAT_MODE)"
+    }
+    set end [lindex $ends 0]
+    result free_input $port $check [format %.2f [get_property $end slack]] \
+      [get_full_name [get_property $end endpoint]]
+  }
+  report_checks -from [get_ports $port] -path_delay min_max -format full_clock -digits 1 \
+    >> $out/free_inputs.rpt
+}
+
+# ============================================================================
 # Clock insertion
 # ============================================================================
 

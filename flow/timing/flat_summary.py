@@ -28,7 +28,7 @@ def read_session(folder, faults):
     if not result.is_file():
         faults.append(f"{folder.name}: no result.txt, the session did not run")
         return None
-    values = {"latency": []}
+    values = {"latency": [], "free_input": []}
     done = False
     for number, line in enumerate(result.read_text().splitlines(), 1):
         words = line.split()
@@ -41,6 +41,8 @@ def read_session(folder, faults):
             values[key] = words[1]
         elif key == "latency" and len(words) in (6, 8):
             values["latency"].append(words[1:])
+        elif key == "free_input" and len(words) == 5 and words[2] in ("setup", "hold"):
+            values["free_input"].append(words[1:])
         else:
             faults.append(f"{folder.name}: unparsed or repeated line {number} of result.txt: {line}")
     if not done:
@@ -70,6 +72,8 @@ def main():
     parser.add_argument("--insertion", type=float, required=True, help="most clock insertion, ps")
     parser.add_argument("--skew", type=float, required=True, help="most skew, ps")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--free-input", action="append", default=[], metavar="MODE:PORT",
+                        help="an input that the mode leaves free and that must have timed paths")
     parser.add_argument("sessions", type=Path, nargs="+")
     args = parser.parse_args()
 
@@ -81,9 +85,24 @@ def main():
         if values is not None:
             sessions.append(values)
 
+    free_inputs = {}
+    for item in args.free_input:
+        mode, _, port = item.partition(":")
+        if not mode or not port:
+            parser.error(f"--free-input {item} is not MODE:PORT")
+        free_inputs.setdefault(mode, set()).add(port)
+
     # Slack, insertion and skew against their targets
     for values in sessions:
         name = f"{values['corner']} {values['mode']}"
+        timed = {(port, check) for port, check, _, _ in values["free_input"]}
+        for port in sorted(free_inputs.get(values["mode"], ())):
+            for check in ("setup", "hold"):
+                if (port, check) not in timed:
+                    faults.append(f"{name}: no timed {check} path from {port}")
+        for port, check, slack, end in values["free_input"]:
+            if float(slack) < 0:
+                misses.append(f"{name}: {check} from {port} to {end} {slack} ps")
         if values["crpr"] != "1":
             faults.append(f"{name}: clock pessimism removal is off")
         for key in ("setup_wns", "hold_wns", "crossing_setup_wns", "crossing_hold_wns"):
@@ -149,6 +168,14 @@ def main():
                                  f"hold {values['crossing_skew_hold']}" for values in slow)
             lines.append(f"Skew of the worst paths between levels: {crossing}")
         lines.append(f"Spare flip-flops, clocks tied low and no sinks: {values['spare_flops_unclocked']}")
+
+    free_lines = [f"{values['corner']:<6} {values['mode']:<5} {port} {check} {slack} ps to {end}"
+                  for values in sessions for port, check, slack, end in values["free_input"]]
+    if free_lines:
+        lines.append("")
+        lines.append("Inputs that the mode leaves free, worst path from each:")
+        lines.append("")
+        lines.extend(free_lines)
 
     lines.append("")
     for fault in faults:

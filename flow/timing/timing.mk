@@ -10,6 +10,11 @@ TIMING_MODES        := func bist shift
 TIMING_CORNERS      := SS FF
 TIMING_PATHS        := 20
 
+# Test inputs that a mode's SDC leaves free, each of which must be timed
+TIMING_FREE_INPUTS_func  := bist_mode
+TIMING_FREE_INPUTS_bist  := bist_mode
+TIMING_FREE_INPUTS_shift :=
+
 # The macros have a typical view only, read at both corners with twice the
 # derate of the cells.
 TIMING_MACROS       := fakeram*
@@ -100,6 +105,7 @@ define flat_session
 	  FLAT_TOP_SPEF=$(call timing_spef,$(TIMING_TOP),$(FLAT_STAGE)) FLAT_BLOCKS='$(flat_blocks)' \
 	  FLAT_SDC=constraints/$(TIMING_TOP).$(2).sdc FLAT_CLOCKS=$(call timing_clocks,$(FLAT_STAGE)) \
 	  FLAT_MACRO_MASTERS='$(TIMING_MACROS)' FLAT_MACRO_DERATE='$(TIMING_MACRO_DERATE)' FLAT_PATHS=$(TIMING_PATHS) \
+	  FLAT_FREE_INPUTS='$(TIMING_FREE_INPUTS_$(2))' \
 	  $(call layout_tcl,flow/timing/flat.tcl,$(TIMING_BUILD)/flat/$(1).$(2)/flat.log) \
 	  || tail -5 $(TIMING_BUILD)/flat/$(1).$(2)/flat.log
 
@@ -112,4 +118,5 @@ flat-timing: $(foreach level,$(TIMING_LEVELS),$(call timing_inputs,$(level),$(FL
 	$(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),$(call flat_session,$(corner),$(mode))))
 	$(FLOW_PYTHON) flow/timing/flat_summary.py --insertion $(TIMING_INSERTION_PS) --skew $(TIMING_SKEW_PS) \
 	  --out $(TIMING_BUILD)/flat/summary.rpt \
+	  $(foreach mode,$(TIMING_MODES),$(foreach port,$(TIMING_FREE_INPUTS_$(mode)),--free-input $(mode):$(port))) \
 	  $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),$(TIMING_BUILD)/flat/$(corner).$(mode)))
