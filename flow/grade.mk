@@ -18,10 +18,11 @@
 # - Its floorplans are computed from the 900 MHz synthesis under build/, so
 #   that the outline, the tiles, the macros and the pins are those of 1.0.
 
-GRADES                      := 1ghz 1ghz_spares 1ghz_lp
+GRADES                      := 1ghz 1ghz_spares 1ghz_lp 1ghz_fix
 GRADE_PERIOD_PS_1ghz        := 1000
 GRADE_PERIOD_PS_1ghz_spares := 1000
 GRADE_PERIOD_PS_1ghz_lp     := 1000
+GRADE_PERIOD_PS_1ghz_fix    := 1000
 
 # Least delay of the partitions' scan inputs in the grade (specification,
 # section 8.5): the top's shortest path from a scan_in port to a partition
@@ -30,6 +31,7 @@ GRADE_PERIOD_PS_1ghz_lp     := 1000
 GRADE_SCAN_IN_MIN_PS_1ghz        := 30
 GRADE_SCAN_IN_MIN_PS_1ghz_spares := 30
 GRADE_SCAN_IN_MIN_PS_1ghz_lp     := 30
+GRADE_SCAN_IN_MIN_PS_1ghz_fix    := 30
 
 GRADE ?=
 ifneq ($(GRADE),)
@@ -59,10 +61,12 @@ DESIGN_SUFFIX := $(if $(GRADE),_$(or $(GRADE_DESIGN_$(GRADE)),$(GRADE)))
 # of the build: the grade builds the patched copies.
 RTL_SOURCES  := rtl/mmc_pkg.sv $(filter-out rtl/mmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # Release 1.5 (GRADE=1ghz_lp) builds the release 1.4 function with its power
-# change, from the copies that lowpower/lowpower.mk patches.
+# change, from the copies that lowpower/lowpower.mk patches, and release 1.6
+# (GRADE=1ghz_fix) those copies with the mends of fixes/fixes.mk.
 PATCHED_SRC  := build/mmc_top_fail_count/src
 LP_SRC       := build/mmc_lp/src
-GRADE_SRC    := $(if $(filter 1ghz_lp,$(GRADE)),$(LP_SRC),$(PATCHED_SRC))
+FIX_SRC      := build/mmc_fix/src
+GRADE_SRC    := $(or $(if $(filter 1ghz_lp,$(GRADE)),$(LP_SRC)),$(if $(filter 1ghz_fix,$(GRADE)),$(FIX_SRC)),$(PATCHED_SRC))
 FLOW_SOURCES := $(if $(GRADE),$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_SOURCES)),$(RTL_SOURCES))
 FLOW_SOURCES_READY := $(if $(GRADE),$(GRADE_SRC:/src=/src.done))
 
@@ -80,15 +84,16 @@ GRADE_REPAIR_PRICE_mmc_top   ?=
 # after repair, against 128 and 100 on the 1.0 top, along the north strip;
 # at 0.27 the strip's cells spread and it ended at 86 and 75. Release 1.5's
 # first top at 0.27 overflowed by 526 and 347, most of it in the strip above
-# the east half of u_chan1, so its top is placed at 0.25.
-GRADE_PLACE_DENSITY_mmc_top  := $(if $(GRADE),$(if $(filter 1ghz_lp,$(GRADE)),0.25,0.27))
+# the east half of u_chan1, so its top is placed at 0.25, as is that of
+# release 1.6.
+GRADE_PLACE_DENSITY_mmc_top  := $(if $(GRADE),$(if $(filter 1ghz_lp 1ghz_fix,$(GRADE)),0.25,0.27))
 unexport MMC_REPAIR_AREA_PER_PERIOD
 
 # Release 1.3 is the grade with spare cells (GRADE=1ghz_spares, specification
 # section 8.6): clusters per level, about 1.5% of the level's standard cells
 # in 13-cell clusters. GRADE=1ghz builds release 1.2 without them, and
-# release 1.5 (GRADE=1ghz_lp) has the same plan.
-SPARE_GRADES            := 1ghz_spares 1ghz_lp
+# releases 1.5 (GRADE=1ghz_lp) and 1.6 (GRADE=1ghz_fix) have the same plan.
+SPARE_GRADES            := 1ghz_spares 1ghz_lp 1ghz_fix
 SPARES                  := $(filter $(GRADE),$(SPARE_GRADES))
 SPARE_CLUSTERS_mmc_chan  := $(if $(SPARES),22)
 SPARE_CLUSTERS_mmc_sched := $(if $(SPARES),25)

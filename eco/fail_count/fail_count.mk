@@ -2,37 +2,19 @@
 # fail_count.mk : release 1.1 ECO, FAIL_COUNT in STATUS
 # ============================================================================
 
-# The release 1.0 sources and databases stay as they are. The RTL and bench
-# patches apply to copies under build/, the patched top is synthesized as the
-# reference of the equivalence check, and the ECO script changes the routed
-# top of release 1.0 that its ECO stage wrote.
+# The patched top of release 1.1 (sources.mk) is synthesized as the reference
+# of the equivalence check, and the ECO script changes the routed top of
+# release 1.0 that its ECO stage wrote. The Makefile no longer includes this
+# file, since release 1.6 is laid out without the ECO.
 
-FC_DIR     := eco/fail_count
-FC_BUILD   := build/mmc_top_fail_count
-FC_SOURCES  = $(patsubst rtl/%,$(FC_BUILD)/src/rtl/%,$(RTL_SOURCES))
-FC_PATCHES := $(sort $(wildcard $(FC_DIR)/*.patch))
 FC_RESULTS := build/mmc_top/orfs/results/asap7/mmc_top/fail_count
 FC_OBJECTS := build/mmc_top/orfs/objects/asap7/mmc_top/fail_count
 FC_START   := build/mmc_top/eco
 
-.PHONY: fail-count-sources fail-count-synth fail-count-eco fail-count
+.PHONY: fail-count-synth fail-count-eco fail-count
 
-fail-count-sources: $(FC_BUILD)/src.done
 fail-count-synth: $(FC_BUILD)/synth.done
 fail-count-eco fail-count: $(FC_BUILD)/eco.done
-
-# ---------------------------------------------------------------- patched copies
-
-$(FC_BUILD)/src.inputs: FORCE
-	@$(call stage_inputs,$(RTL_SOURCES) $(sort $(wildcard tests/*.sv tests/models/*.sv)) $(FC_PATCHES),, \
-	  $(FC_BUILD)/src/rtl/mmc_top.sv)
-
-$(FC_BUILD)/src.done: $(FC_BUILD)/src.inputs
-	rm -rf $(FC_BUILD)/src && mkdir -p $(FC_BUILD)/src/tests
-	cp -r rtl $(FC_BUILD)/src/
-	cp -r tests/*.sv tests/models $(FC_BUILD)/src/tests/
-	for patch in $(FC_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(FC_BUILD)/src < $$patch || exit 1; done
-	touch $@
 
 # ---------------------------------------------------------------- reference netlist
 

@@ -3,36 +3,18 @@
 # ============================================================================
 
 # Release 1.4 changes the routed top of release 1.3 (GRADE=1ghz_spares) by
-# rewiring its spare cells and metal alone. The RTL and bench patches apply
-# to copies of the release 1.1 copies, the patched top is synthesized at the
-# grade's period as the reference of the equivalence check, and the ECO
-# script edits the top that the grade's ECO stage wrote.
+# rewiring its spare cells and metal alone. The patched top (sources.mk) is
+# synthesized at the grade's period as the reference of the equivalence
+# check, and the ECO script edits the top that the grade's ECO stage wrote.
+# The Makefile no longer includes this file, since release 1.6 is laid out
+# without the ECO.
 
-QP_DIR     := eco/queue_pop
-QP_BUILD   := build/mmc_top_queue_pop
 QP_GRADE   := 1ghz_spares
-QP_PATCHES := $(sort $(wildcard $(QP_DIR)/*.patch))
-QP_SOURCES  = $(patsubst rtl/%,$(QP_BUILD)/src/rtl/%,$(RTL_SOURCES))
 
-.PHONY: queue-pop-sources queue-pop-synth queue-pop
-
-queue-pop-sources: $(QP_BUILD)/src.done
+.PHONY: queue-pop-synth queue-pop
 
 queue-pop-synth queue-pop:
 	$(MAKE) --no-print-directory GRADE=$(QP_GRADE) $@-grade
-
-# ---------------------------------------------------------------- patched copies
-
-$(QP_BUILD)/src.inputs: build/mmc_top_fail_count/src.done FORCE
-	@$(call stage_inputs,$(patsubst rtl/%,$(PATCHED_SRC)/rtl/%,$(RTL_SOURCES)) \
-	  $(sort $(wildcard $(PATCHED_SRC)/tests/*.sv $(PATCHED_SRC)/tests/models/*.sv)) $(QP_PATCHES),, \
-	  $(QP_BUILD)/src/rtl/mmc_regs.sv)
-
-$(QP_BUILD)/src.done: $(QP_BUILD)/src.inputs
-	rm -rf $(QP_BUILD)/src && mkdir -p $(QP_BUILD)
-	cp -r $(PATCHED_SRC) $(QP_BUILD)/src
-	for patch in $(QP_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(QP_BUILD)/src < $$patch || exit 1; done
-	touch $@
 
 ifeq ($(GRADE),$(QP_GRADE))
 
