@@ -53,9 +53,11 @@ R6    A reset falling just after an edge lets   medium    The reset synchronizer
                                                           the logic.                                synthesized and final netlists.
 R7    A failed program can be neither retried   medium    The failure is reported with its page     Top bench run ``test=r7_status_fail`` (program  CI bench; sign-off
       nor remapped without losing more pages.             and channel in a failure queue with       fail on die 3 at page 50, erase fail and        gatesim
-                                                          ``irq``. Playback flags the page's        remap).                                         (signoff_third)
-                                                          sectors. Erase failures are reported
-                                                          before programs reach the block.
+                                                          ``irq``, which is its record. Playback    remap).                                         (signoff_third)
+                                                          flags only the page's sectors that
+                                                          cannot be corrected. Erase failures are
+                                                          reported before programs reach the
+                                                          block.
 R8    Unequal partition trees and 5% OCV give   high      One arrival target T = 480 ps.            The flat-timing script on the final layouts:    signoff_third
       110 to 120 ps of skew between levels.               Partitions build to a mean latency of     latency at every flop and macro pin, 495.3 ps
                                                           230 ps, and the top delivers each         at most, and skew over every launch and

@@ -184,7 +184,7 @@ Reset              Outputs while asserted                  Returned to reset val
                    at 0, ``phyN_flush`` at 1                                                     the APB side
 ``presetn`` alone  ``apb_pready``, ``irq`` at 0            APB slave, ``pclk`` side of the       core registers and traffic
                                                            crossings
-both together      all of the above                        all of the above, ``SESSION_WORDS``,  remap table
+both overlapping   all of the above                        all of the above, ``SESSION_WORDS``,  remap table
                                                            ``OLDEST_PAGE``, ``NEWEST_PAGE``
 =================  ======================================  ====================================  =====================================
 
@@ -194,8 +194,10 @@ the reset values after the release. ``s_axis_tready`` stays 0 after the
 release until firmware has enabled the block again and a record session has
 begun. An APB access in progress when ``presetn`` falls is abandoned. At
 power-up both resets are asserted together for at least 8 cycles of
-``pclk``, with both clocks running. The remap table is cleared by no reset
-and is undefined after power-up.
+``pclk``, with both clocks running. Resets that only nearly meet also
+overlap after their synchronizers, and the interface specification gives the
+bound (section 2.9). The remap table is cleared by no reset and is undefined
+after power-up.
 
 3.3 PHY flush
 -------------
@@ -413,8 +415,9 @@ level's final netlist at 10 ns and compared them at the scan outputs (record
 A rising edge of ``bist_mode`` starts one pass of March C- with a solid and a
 checkerboard background on all 24 macros at once, at the core clock.
 ``bist_mode`` may rise only while no session is active, because the pass
-overwrites every macro, the remap table included. While it is 1 the stream
-and PHY ports stay idle. At the end ``bist_done`` rises and ``bist_fail`` is
+overwrites every macro, the remap table included. The ports while it is 1,
+and a core reset during a pass, are as the interface specification states
+(section 1.6). At the end ``bist_done`` rises and ``bist_fail`` is
 1 if any macro failed. Both hold until ``bist_mode`` falls. The register
 ``BIST_RESULT`` names the failing macros and ``BIST_CYCLES`` counts the cycles
 from ``bist_mode`` rising to ``bist_done`` rising (interface specification,

@@ -79,8 +79,8 @@ rest of the open stripe page are then filled with zero sectors, and that
 stripe page is programmed, so a session always ends on a stripe-page
 boundary. If the session reaches stripe page 131,071 (2^17 - 1), that page is
 programmed, ``s_axis_tready`` stays 0 for the rest of the session, and
-``STATUS.SPACE_FULL`` and ``EVENTS.SPACE_FULL`` are set. Firmware ends such a
-session by reading ``SESSION_WORDS``.
+``STATUS.SPACE_FULL`` and ``EVENTS.SPACE_FULL`` are set. The session then ends
+once that page is programmed, and ``SESSION_WORDS`` holds its length.
 
 1.3 Playback stream
 -------------------
@@ -93,9 +93,9 @@ on the last one. The padding words of the last stripe page are read but not
 sent.
 
 ``m_axis_tuser`` is 1 on every word of a sector that is not intact. A sector
-is not intact when its codeword had more errors than the code corrects, when
-its page's program had failed, or when its stripe block was not mapped or its
-die was dead (it then reads as zeros).
+is not intact when its codeword had more errors than the code corrects, or
+when its stripe block was not mapped or its die was dead (it then reads as
+zeros).
 
 1.4 Flash PHY
 -------------
@@ -117,7 +117,7 @@ Each data read beat returns one byte on ``phyN_rx_byte``, in beat order, with
 ``phyN_rx_valid`` and ``phyN_rx_ready`` as a handshake. The PHY moves one beat
 in about 2.7 cycles of ``clk`` (333 MB/s). ``phyN_tx_die`` selects the die
 that a beat goes to. While ``phyN_tx_valid`` is 1 and ``phyN_tx_ready`` is 0,
-the beat's kind, die and byte stay unchanged.
+the beat's kind, die and byte stay unchanged, and ``phyN_tx_valid`` stays 1.
 
 ``phyN_flush`` is 1 while the core logic is in reset. While it is 1, the PHY
 must discard every beat that it has taken and not yet carried out on the bus,
@@ -160,11 +160,15 @@ in the core domain and its result has returned, which takes about five
 ``pclk`` cycles. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in
 which ``apb_pready`` is 1, and ``apb_prdata`` is 0 otherwise. An access to an
 address that is not in the register map completes with ``apb_pslverr`` = 1 and
+has no effect. A write to a read-only register completes without error and
 has no effect. ``apb_paddr[1:0]`` are ignored.
 
 ``irq`` is 1 while any bit of ``EVENTS`` is set whose bit in ``IRQ_ENABLE`` is
-also set. It follows the core-domain state through a synchronizer, so it rises
-and falls a few ``pclk`` cycles after the event or the clearing write.
+also set. It follows the core-domain state through a synchronizer. It rises or
+falls on the third or fourth ``pclk`` edge after the ``clk`` edge that follows
+the core cycle setting the event or carrying out the clearing write, so
+between 2 ``pclk`` cycles and 1 ``clk`` cycle plus 4 ``pclk`` cycles after that
+core cycle.
 
 1.6 Test
 --------
@@ -184,9 +188,12 @@ bit leaves through an AND with ``scan_en``, so it is 0 whenever ``scan_en`` is
 with a solid and a checkerboard background on all 24 macros in parallel, and
 takes about 5,200 cycles. ``bist_done`` then rises, and ``bist_fail`` is 1 if
 any macro showed a fault. Both stay until ``bist_mode`` falls, which clears
-them. While ``bist_mode`` is 1 the stream ports and the PHY ports are idle.
-``bist_mode`` must rise only while no session is active, since BIST overwrites
-every macro, the remap table included.
+them. While ``bist_mode`` is 1 the stream ports are idle, and the PHY ports
+carry only the resets and status polls of a start-up that is under way
+(section 2.2). ``bist_mode`` must rise only while no session is active, since
+BIST overwrites every macro, the remap table included. A core reset ends a
+BIST pass. If ``bist_mode`` is still 1 when the core leaves reset, a new pass
+starts.
 
 2. Registers
 ============
@@ -233,7 +240,9 @@ Bit 0, ``ENABLE``, allows sessions. The first time it is set after a core
 reset, each channel resets its dies with FFh and polls their status until they
 are ready or the limit ``T_LIMIT`` has passed (section 2.7). Sessions can start
 once ``STATUS.STARTED`` is 1. Clearing ``ENABLE`` holds ``s_axis_tready`` at 0
-and refuses new sessions, while commands already issued run to completion.
+and refuses new sessions, while commands already issued run to completion. An
+active playback or erase session goes on to its end. A record session takes
+no word until ``ENABLE`` is set again.
 
 2.3 SESSION, START_PAGE and LENGTH
 ----------------------------------
@@ -255,6 +264,8 @@ the number of words of a playback session, from 1 to the words recorded, or
 the number of stripe blocks of an erase session, from 1 to 1,024. An erase
 session erases stripe block indices ``b`` to ``b + LENGTH - 1``, where ``b`` is
 ``{START_PAGE[16:10], START_PAGE[2:0]}``. The indices wrap after 1,023.
+``START_PAGE`` and ``LENGTH`` are taken when a session starts, so writing them
+during a session changes only the next one.
 
 A session start is refused, and ``EVENTS.REFUSED`` is set, when a session is
 active, when ``ENABLE`` is 0, when ``STATUS.STARTED`` is 0, when ``LENGTH`` is 0
@@ -307,7 +318,9 @@ register, one cycle behind the queue.
 --------------
 
 Failures are kept in a queue of 16 reports. A read returns the oldest report
-and removes it, or 0 when the queue is empty. The fields are listed below.
+and removes it, or 0 when the queue is empty. Reports enter in the order in
+which their commands complete. One die's reports keep their order, and the
+order between dies and between channels is free. The fields are listed below.
 
 =====  ===========  ==========================================================
 Bits   Name         Meaning
@@ -320,8 +333,9 @@ Bits   Name         Meaning
 =====  ===========  ==========================================================
 
 A program that fails cannot be retried, since its buffer half has been
-refilled long before its status returns. The session goes on, and playback
-marks that page's sectors with ``m_axis_tuser``. A failed erase is reported
+refilled long before its status returns. The session goes on. The report is the
+record of the failure, and playback marks only those of the page's sectors
+that cannot be corrected. A failed erase is reported
 before any program reaches the block, so firmware can remap the block first.
 A read returns the head as it stands at the start of its execute cycle
 (section 2.6.1), and from release 1.4 it removes that report at the end of the
@@ -372,7 +386,9 @@ start of that cycle, after every change taken at an earlier edge.
 ``FAIL_PENDING`` is 1 exactly when ``FAIL_COUNT`` is not 0, in every read.
 
 Up to four reports, one from each channel, enter the queue in one cycle and
-are counted together from the next cycle on. A ``FAIL_QUEUE`` read removes its
+are counted together from the next cycle on. The four channels' reports for
+one stripe page enter as each lane completes, so they may enter in different
+cycles. A ``FAIL_QUEUE`` read removes its
 report at the end of its own execute cycle (release 1.4; in releases 1.1 to
 1.3, in the cycle after it), and the next access is carried out at least three
 cycles later. A ``STATUS`` read therefore never
@@ -417,8 +433,8 @@ above 16, or a report that was lost.
 times that the scheduler waits after an operation before its first status
 poll, in ticks of 64 ``clk`` cycles. ``T_POLL`` (bits 7:0) is the interval
 between further polls while the die is still busy. ``T_LIMIT`` (bits 15:0) is
-the longest busy time: a die still busy ``T_LIMIT`` ticks after its operation
-started is marked dead, its bit is set in ``DEAD_DIES``, ``EVENTS.DIE_DEAD`` is
+the longest busy time: a die still busy ``T_LIMIT`` ticks after the last bus beat of
+its operation is marked dead, its bit is set in ``DEAD_DIES``, ``EVENTS.DIE_DEAD`` is
 set, and its operation and the commands queued for it complete as failures
 with code 2, in order. A new value applies to operations that start after the
 write.
@@ -455,10 +471,15 @@ use. An access to ``TABLE_DATA`` while ``bist_mode`` is 1 completes with
 2.9 Registers that survive a core reset
 ---------------------------------------
 
-``SESSION_WORDS``, ``OLDEST_PAGE`` and ``NEWEST_PAGE`` are cleared only when
-``rst_n`` and ``presetn`` are both asserted, as at power-up. A core reset alone
-leaves them as they were, so that firmware can find the pages lost by the reset
-and the length of the session. Their fields are listed below.
+``SESSION_WORDS``, ``OLDEST_PAGE`` and ``NEWEST_PAGE`` are cleared whenever
+``rst_n`` and ``presetn`` are asserted at the same time, as at power-up. Both
+resets pass synchronizers, so the registers are also cleared when one reset
+falls before the second rising edge of ``clk`` after the other rises, or the
+third when that rise meets the synchronizer's first stage at its edge. A fall
+less than one ``clk`` cycle after the other's rise therefore clears them, and a
+fall three or more cycles after it keeps them. A core reset alone leaves them
+as they were, so that firmware can find the pages lost by the reset and the
+length of the session. Their fields are listed below.
 
 ===================  =====  ================================================
 Register             Bits   Meaning
@@ -470,9 +491,15 @@ Register             Bits   Meaning
 ``NEWEST_PAGE``      16:0   the newest such page
 ===================  =====  ================================================
 
-After a core reset in mid-session, stripe pages ``OLDEST_PAGE`` to
-``NEWEST_PAGE`` were in flight and are lost. A record session that was cut
-short has stored the pages before ``OLDEST_PAGE``.
+``OLDEST_PAGE`` and ``NEWEST_PAGE`` follow the latest session of any kind. For
+an erase session they name the block's page, with bits 9:3 zero, as
+``FAIL_QUEUE`` does. After a core reset in mid-session, stripe pages
+``OLDEST_PAGE`` to ``NEWEST_PAGE`` were in flight and are lost. A record
+session that was cut short has stored the pages before ``OLDEST_PAGE``.
+
+A record session that fills the whole space from page 0 takes 2^28 words,
+which ``SESSION_WORDS`` reads as 0, beside ``STATUS.SPACE_FULL``. ``LENGTH``
+ends at 2^28 - 1, so such a session is played back in two sessions.
 
 2.10 BIST_RESULT and BIST_CYCLES
 --------------------------------
@@ -511,8 +538,9 @@ first APB access after the release reads the reset values.
 3.2 APB reset alone
 -------------------
 
-``presetn`` resets the APB slave and the ``pclk`` side of the crossings. While
-it is asserted, ``apb_pready`` and ``irq`` are 0. Configuration, status and
+``presetn`` resets the APB slave and the ``pclk`` side of the crossings. From
+the ``pclk`` edge that takes the reset, two to three cycles after ``presetn``
+falls, until the release, ``apb_pready`` and ``irq`` are 0. Configuration, status and
 traffic in the core domain go on. An access that was in progress when
 ``presetn`` fell is abandoned by the bus. If its request had already reached
 the core domain, a write takes effect and a read of ``FAIL_QUEUE`` removes its
@@ -523,7 +551,8 @@ the crossing returns to idle, and then reads the current core values.
 ------------
 
 At power-up both resets are asserted together, with both clocks running, for
-at least 8 cycles of ``pclk``. This also clears the registers of section 2.9.
+at least 8 cycles of ``pclk``. This also clears the registers of section 2.9,
+which states when else they are cleared.
 
 4. Shared resources
 ===================

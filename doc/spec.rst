@@ -117,8 +117,9 @@ space-full status bit instead of wrapping to page 0.
 A program whose status reports a failure cannot be retried, because its
 buffer half has been refilled long before the status returns. The failure is
 reported with its stripe page and channel in a failure queue that raises
-``irq``, the session goes on, and playback marks the page's sectors with
-``m_axis_tuser``. An erase failure is reported before any program reaches the
+``irq``. The session goes on. The report is the record of the failure, and
+playback marks only those of the page's sectors that cannot be corrected
+(interface specification, section 2.6). An erase failure is reported before any program reaches the
 block, so firmware remaps the block then and loses nothing.
 
 3. Units
@@ -202,7 +203,8 @@ section 3.5.
 Busy times count in ticks of 64 cycles from the end of the operation's last
 bus beat. When a die's time has passed, the lane polls its status, and polls
 again every ``T_POLL`` ticks while the die is busy. Every busy wait has a
-limit: a die still busy ``T_LIMIT`` ticks after its operation is marked dead,
+limit: a die still busy ``T_LIMIT`` ticks after the last bus beat of its
+operation is marked dead,
 reported, and its operation and queued commands complete in order as
 failures. Its data moves are replaced by drop commands, so the buffer halves
 stay in step. Dead dies are skipped until the next core reset.
@@ -268,8 +270,9 @@ A core reset alone returns configuration to its defaults, sets a sticky
 core-reset event that the APB side reports with ``irq``, and keeps
 ``s_axis_tready`` low until firmware sets the enable bit again. The session
 length and the oldest and newest stripe pages of the latest session are kept
-in registers that only a reset of both domains together clears, because the
-firmware needs them to find the lost pages and the end of the session. An APB
+in registers that a core reset alone does not clear, because the firmware
+needs them to find the lost pages and the end of the session. Resets of both
+domains that meet clear them (interface specification, section 2.9). An APB
 reset alone clears the APB slave and the ``pclk`` side of the crossings, and
 configuration and traffic go on. The interface specification, section 3,
 states both cases and the first access after each.
