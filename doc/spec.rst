@@ -337,7 +337,11 @@ most 6% of the time, start-up of the buffers included.
 The bus stays busy if a die is idle whenever a half is ready to move. With
 eight dies used in turn, die ``d`` is needed again eight page transfers after
 its last one, so any busy time shorter than seven page transfers (one
-transfer is the die's own data move) leaves the bus free of waits.
+transfer is the die's own data move) leaves the bus free of waits. This holds
+only if the die's next array read leaves as soon as its data have moved, so
+a read's data move is not sent while another is in the channel or while an
+idle die waits to send its array command (partition interface
+specification, section 3.5, from release 1.6).
 
 6.3 Codec rate and margins
 --------------------------
