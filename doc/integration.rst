@@ -189,8 +189,9 @@ both overlapping   all of the above                        all of the above, ``S
 =================  ======================================  ====================================  =====================================
 
 A core reset sets ``EVENTS.CORE_RESET``, which raises ``irq`` once enabled.
-An APB access that is waiting when the core enters reset is carried out on
-the reset values after the release. ``s_axis_tready`` stays 0 after the
+An APB access that meets a core reset is carried out once, with the outcome
+that the interface specification gives by the time of ``apb_pready``
+(section 3.1). ``s_axis_tready`` stays 0 after the
 release until firmware has enabled the block again and a record session has
 begun. An APB access in progress when ``presetn`` falls is abandoned. At
 power-up both resets are asserted together for at least 8 cycles of

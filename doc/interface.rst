@@ -156,8 +156,12 @@ read out.
 
 The APB port follows the AMBA APB protocol with wait states. In the access
 phase ``apb_pready`` stays 0 until the register access has been carried out
-in the core domain and its result has returned, which takes about five
-``pclk`` cycles. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in
+in the core domain and its result has returned. With ``pclk`` at 100 MHz and
+``clk`` at 900 MHz or 1 GHz, an access takes 4 wait states, and one to
+``TABLE_DATA`` takes 5. A ``TABLE_DATA`` access takes up to 8 (9 at 900 MHz)
+while stripe lookups take the table, and the first access after an APB reset
+takes up to 9 (10 for ``TABLE_DATA``) while the crossing returns to idle. An
+access that meets a core reset waits for the release (section 3.1). ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in
 which ``apb_pready`` is 1, and ``apb_prdata`` is 0 otherwise. An access to an
 address that is not in the register map completes with ``apb_pslverr`` = 1 and
 has no effect. A write to a read-only register completes without error and
@@ -526,9 +530,35 @@ core is in reset, ``s_axis_tready``, ``m_axis_tvalid``, ``phyN_tx_valid`` and
 A core reset returns every core register to its reset value, clears
 ``FAIL_QUEUE``, ``DEAD_DIES`` and the state of every die, and sets
 ``EVENTS.CORE_RESET``, which raises ``irq`` once enabled. It keeps the remap
-table and the registers of section 2.9. An APB access that is waiting when the
-core enters reset stays waiting until the core leaves reset, and is then
-carried out on the reset values.
+table and the registers of section 2.9.
+
+An APB access that meets a core reset is carried out exactly once. One that
+the core has carried out before it takes the reset completes with its result
+from before the reset, and a read returns one whole word. One that the core
+has not yet carried out stays waiting until the core leaves reset, and is
+then carried out on the reset values. A ``TABLE_DATA`` access that the reset
+catches while the table carries it out is sent again after the release, to
+the same field with the same data, so it has the outcome of an access carried
+out before the reset. The core takes no access while it is in reset.
+
+The outcome follows from the time of ``apb_pready``, as listed below, where c
+is one ``clk`` cycle and p one ``pclk`` cycle.
+
+==============================================  ==============================================
+``apb_pready`` rises                            Outcome
+==============================================  ==============================================
+before ``rst_n`` rises, or at most 2p + 6c      carried out before the reset
+after it rises
+more than 4p + 2c after ``rst_n`` falls, and    carried out after the release, on the reset
+for ``TABLE_DATA`` also more than 4p + 14c      values
+after ``rst_n`` rises
+between the two                                 either; firmware reads the register back
+==============================================  ==============================================
+
+For registers other than ``TABLE_DATA`` the last case can occur only when
+``rst_n`` is low for less than 2p - 4c. A ``TABLE_DATA`` write stands at the
+field of the ``TABLE_ADDR`` value from before the reset or, if carried out
+after the release, at field 0, and never at both.
 
 After the release, ``s_axis_tready`` stays 0 until firmware has set
 ``CTRL.ENABLE``, the dies have been started and a record session has begun. A

@@ -148,6 +148,10 @@ acknowledge and held until the next read. ``tbl_addr`` is ``{index[9:0], channel
 A write reads the macro word, replaces the field and writes the word back, and
 is acknowledged when the write is done. A read is acknowledged with the field in
 ``tbl_rdata``. Stripe lookups have priority over table requests on the macro.
+From release 1.6 the top holds ``tbl_addr``, ``tbl_write`` and ``tbl_wdata``
+through a core reset, and sends a request that the reset caught before its
+acknowledge again after the release. The field may then be written twice, with
+the same data.
 
 3.4 Configuration and start-up
 ------------------------------

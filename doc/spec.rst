@@ -250,7 +250,11 @@ asynchronous to ``clk``. The APB slave lives in the ``pclk`` domain and every
 configuration and status register has a single copy in the ``clk`` domain. An
 access crosses by a four-phase request and acknowledge handshake through
 two-stage synchronizers, with address and data held in registers while the
-handshake runs. ``irq`` returns through a synchronizer. The partitions see only
+handshake runs. From release 1.6 the core side of the handshake is cleared
+only when both resets meet, as at power-up, so that a core reset neither
+repeats an acknowledged access nor changes its result before the APB side
+has taken it (interface specification, section 3.1). ``irq`` returns through
+a synchronizer. The partitions see only
 ``clk``.
 
 4.2 Resets

@@ -120,7 +120,7 @@ reason = "held by the APB slave from the request until the acknowledge returns, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata", "u_regs.error"]
-reason = "held by the registers from the acknowledge until the next request, and taken in the pclk domain only after the synchronized acknowledge"
+reason = "held by the registers from the acknowledge until the next request, through a core reset too (interface specification, section 3.1), and taken in the pclk domain only after the synchronized acknowledge"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
