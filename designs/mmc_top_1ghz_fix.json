@@ -79,7 +79,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 50,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=1.0",
