@@ -624,7 +624,8 @@ active
 
 With the PHY at 333 MB/s on every channel and die busy times shorter than seven
 page transfers, the record and playback streams each move at least
-1,200 MB/s. The rates are measured at the stream ports: for record, from the
-first word of the third stripe page of a session to the last word of the
-session, so that the buffers filled at the start do not count; for playback,
-from the first word to the last word sent.
+1,200 MB/s over every session of at least three stripe pages (6,144 words).
+The rates are measured at the stream ports: for record, from the first word
+of the third stripe page of a session to the last word of the session, so
+that the buffers filled at the start do not count; for playback, from the
+first word to the last word sent.
