@@ -103,6 +103,12 @@ lp L2          all levels  flat timing     +31.09 ps               0           +
 release 1.5    mmc_chan    sign-off        +20.2 ps                0           +6.7 ps   5 tracks      0      22.41 mW, goal 27.0         release_1_5
 release 1.5    mmc_sched   sign-off        +21.9 ps                0           +3.5 ps   0             0      31.20 mW, goal 33.6         release_1_5
 release 1.5    mmc_top     sign-off        +27.7 ps                0           +5.3 ps   126 tracks    2,362  124.93 mW, goal 144.6       release_1_5
+fix W1         mmc_sched   timing          +21.1 ps                0           +6.2 ps   4 tracks      none   read pacing, 1 GHz met      faults_1_6
+fix W1         mmc_top     timing          +28.7 ps                0           +7.1 ps   108 tracks    none   bist_mode +250.4 ps SS      faults_1_6
+release 1.6    mmc_chan    sign-off        +20.2 ps                0           +6.7 ps   5 tracks      0      22.41 mW, goal 27.0         release_1_6
+release 1.6    mmc_sched   sign-off        +21.1 ps                0           +6.2 ps   4 tracks      0      31.06 mW, goal 33.6         release_1_6
+release 1.6    mmc_top     sign-off        +28.7 ps                0           +7.1 ps   108 tracks    2,510  124.77 mW, goal 144.6       release_1_6
+release 1.6    all levels  flat timing     +33.34 ps               0           +7.67 ps  none          none   insertion 499.3, skew 78.6  release_1_6
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -178,4 +184,10 @@ low_power          release 1.5: function, power before routing, the layout
 release_1_5        the release 1.5 run from a clean checkout: sign-off of
                    releases 1.3 to 1.5, hand-off views of 1.5, its release
                    bars, CI alone, and the table of releases 1.4 and 1.5
+faults_1_6         release 1.6: the three faults of releases 1.0 to 1.5, their
+                   causes and mends, the bench runs before and after, and
+                   the weaknesses found on the way
+release_1_6        the release 1.6 run from a clean checkout: sign-off, hand-off
+                   views, release bars, CI alone, and the table of releases
+                   1.5 and 1.6 per level
 =================  ==============================================================

@@ -24,6 +24,19 @@ mmc_chan_1ghz,setup_slack_ns,0.023902
 mmc_chan_1ghz,synth_cells,17519
 mmc_chan_1ghz,timed_endpoints,27129
 mmc_chan_1ghz,wire_length_um,128061
+mmc_chan_1ghz_fix,bench_flash_bus_mbps,333.3
+mmc_chan_1ghz_fix,cell_area_um2,3442.44
+mmc_chan_1ghz_fix,core_area_um2,10306.3
+mmc_chan_1ghz_fix,die_area_um2,10749.5
+mmc_chan_1ghz_fix,excepted_endpoints,0
+mmc_chan_1ghz_fix,exceptions,6
+mmc_chan_1ghz_fix,hold_slack_ns,0.006689
+mmc_chan_1ghz_fix,period_ns,1
+mmc_chan_1ghz_fix,power_mw,22.4075
+mmc_chan_1ghz_fix,setup_slack_ns,0.02017
+mmc_chan_1ghz_fix,synth_cells,17584
+mmc_chan_1ghz_fix,timed_endpoints,27153
+mmc_chan_1ghz_fix,wire_length_um,130229
 mmc_chan_1ghz_lp,bench_flash_bus_mbps,333.3
 mmc_chan_1ghz_lp,cell_area_um2,3442.44
 mmc_chan_1ghz_lp,core_area_um2,10306.3
@@ -76,6 +89,19 @@ mmc_sched_1ghz,setup_slack_ns,0.025228
 mmc_sched_1ghz,synth_cells,19926
 mmc_sched_1ghz,timed_endpoints,29343
 mmc_sched_1ghz,wire_length_um,143640
+mmc_sched_1ghz_fix,bench_stripe_latency_cycles,6
+mmc_sched_1ghz_fix,cell_area_um2,3404.09
+mmc_sched_1ghz_fix,core_area_um2,9626.53
+mmc_sched_1ghz_fix,die_area_um2,11779.7
+mmc_sched_1ghz_fix,excepted_endpoints,0
+mmc_sched_1ghz_fix,exceptions,6
+mmc_sched_1ghz_fix,hold_slack_ns,0.006172
+mmc_sched_1ghz_fix,period_ns,1
+mmc_sched_1ghz_fix,power_mw,31.0584
+mmc_sched_1ghz_fix,setup_slack_ns,0.021119
+mmc_sched_1ghz_fix,synth_cells,20148
+mmc_sched_1ghz_fix,timed_endpoints,29427
+mmc_sched_1ghz_fix,wire_length_um,144194
 mmc_sched_1ghz_lp,bench_stripe_latency_cycles,6
 mmc_sched_1ghz_lp,cell_area_um2,3390.84
 mmc_sched_1ghz_lp,core_area_um2,9626.53
@@ -135,6 +161,25 @@ mmc_top_1ghz,setup_slack_ns,0.056693
 mmc_top_1ghz,synth_cells,11617
 mmc_top_1ghz,timed_endpoints,30268
 mmc_top_1ghz,wire_length_um,370378
+mmc_top_1ghz_fix,bench_bist_cycles,5135
+mmc_top_1ghz_fix,bench_flash_bus_mbps,333.3
+mmc_top_1ghz_fix,bench_playback_mbps,1346
+mmc_top_1ghz_fix,bench_record_mbps,1358
+mmc_top_1ghz_fix,bench_workload_playback_mbps,1394
+mmc_top_1ghz_fix,bench_workload_record_mbps,1427
+mmc_top_1ghz_fix,cell_area_um2,2923.03
+mmc_top_1ghz_fix,core_area_um2,71782.6
+mmc_top_1ghz_fix,die_area_um2,76099.7
+mmc_top_1ghz_fix,excepted_endpoints,516
+mmc_top_1ghz_fix,exceptions,25
+mmc_top_1ghz_fix,hold_slack_ns,0.007055
+mmc_top_1ghz_fix,max_delays_ns,11
+mmc_top_1ghz_fix,period_ns,1
+mmc_top_1ghz_fix,power_mw,124.774
+mmc_top_1ghz_fix,setup_slack_ns,0.028689
+mmc_top_1ghz_fix,synth_cells,11860
+mmc_top_1ghz_fix,timed_endpoints,30341
+mmc_top_1ghz_fix,wire_length_um,383533
 mmc_top_1ghz_lp,bench_bist_cycles,5135
 mmc_top_1ghz_lp,bench_flash_bus_mbps,333.3
 mmc_top_1ghz_lp,bench_playback_mbps,1394
