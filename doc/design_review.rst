@@ -246,3 +246,31 @@ Every covering run of the rows above but the bench of CI was repeated in the
 release run from a clean checkout (record ``release_1_5``): the sign-off of
 every level with its gate-level runs and power, flat timing, the four-state
 reset check, and the floorplan and scan-target check.
+
+6. Faults found after release 1.5
+=================================
+
+Three faults were found in release 1.5 that release 1.0 already had, so the
+reviews above did not catch them. Release 1.6 mends them (interface
+specification, sections 3.1 and 5, and integration notes, section 5.2).
+"faults_1_6" and "release_1_6" are run records in ``runs/``.
+
+====  ========================================  ========  ========================================  ==============================================  ======================
+Id    Failing case                              Severity  Fix                                       Covered by                                      Where it ran
+====  ========================================  ========  ========================================  ==============================================  ======================
+F1    An APB access acknowledged just before    high      The register handshake is kept through a  Top bench run ``test=resets``, a sweep of the   CI bench;
+      a core reset is taken again after the               core reset and cleared only at            reset's fall across TABLE_DATA, IRQ_ENABLE      faults_1_6;
+      release, on the reset values, or its                power-up; an access not yet carried out   and EVENTS accesses against the outcome         release_1_6
+      read word changes while the APB side                waits for the release (interface          bounds of section 3.1; fails on release 1.5.
+      captures it; a TABLE_DATA write then                specification, section 3.1).
+      stands at two fields.
+F2    Array reads near seven page transfers     high      A read's data move waits while another    Top bench run ``test=long_busy`` (16 stripe     CI bench;
+      hold playback under 1,200 MB/s, since a             is in the channel or an idle die has an   pages, 88 us programs and array reads, both     faults_1_6;
+      freed die's read array waits behind                 array command to send (partition          rates against 1,200 MB/s); fails on release     release_1_6
+      other dies' data moves in the channel's             interface specification, section 3.5).    1.5 at 1,020 MB/s.
+      queue.
+F3    Case analysis on ``bist_mode`` leaves     medium    The func and bist SDC leave               The flat-timing script, which fails when an     faults_1_6;
+      its path to its register untimed in                 ``bist_mode`` free; the shift SDC keeps   input that a mode leaves free has no timed      release_1_6
+      every sign-off mode.                                its case analysis.                        path, and sign-off's timing of the top in
+                                                                                                    func and bist.
+====  ========================================  ========  ========================================  ==============================================  ======================

@@ -388,24 +388,26 @@ of every scan flip-flop. Both are 0 in function. In shift both clocks run at
 shift. The reset synchronizers and the first stages of the data
 synchronizers are not scanned.
 
-The chains are listed below by level (record ``route_third``, final
-netlists of release 1.0). Every scan flip-flop passes its data
-inverted, so a chain of an odd number of flip-flops inverts its data.
+The chains of release 1.6 are listed below by level (floorplan and scan
+check on the final layouts of its release run, record ``release_1_6``).
+Every scan flip-flop passes its data inverted, so a chain of an odd number of
+flip-flops inverts its data.
 
 ===========  ===============  ======  =====  =============================  ==================
 Level        Ports            Chains  Clock  Flip-flops                     Inverting chains
 ===========  ===============  ======  =====  =============================  ==================
 top          0                1       pclk   84                             none
-top          1 to 11          11      clk    403 on odd ports, 404 on even  1, 3, 5, 7, 9
-                                             ports and on 11
-``u_sched``  12 to 23         12      clk    380 on 12, 16 and 20,          all but 12, 16, 20
-                                             381 on the others
+top          1 to 11          11      clk    404 on 1, 3, 6 and 9, 405 on   2, 4, 5, 7, 8, 10,
+                                             the others                     11
+``u_sched``  12 to 23         12      clk    381 on 12, 16 and 20,          12, 16, 20
+                                             382 on the others
 ``u_chanC``  24 + 12C to      12      clk    357 on the first eleven, 358   all but 35 + 12C
              35 + 12C                        on 35 + 12C
 ===========  ===============  ======  =====  =============================  ==================
 
-C is the channel, 0 to 3. A full load or unload therefore takes 404 shift
-cycles. The scan shift
+C is the channel, 0 to 3. A full load or unload therefore takes 405 shift
+cycles. Releases 1.0 to 1.5 have other counts and parities at the top and
+in the scheduler (record ``route_third`` for release 1.0). The scan shift
 simulation passed alternating and random bits through every chain of every
 level's final netlist at 10 ns and compared them at the scan outputs (record
 ``signoff_third``, ``make scan-final``).
@@ -611,6 +613,28 @@ gate, so scan shift and capture clock the macros in every cycle, and BIST
 opens each gate in the cycles that access its macro. A chip-level power or
 IR analysis must take the macros' activity from a simulation of the gated
 netlist, not a constant clock on their pins.
+
+7.6 Release 1.6 views
+---------------------
+
+``make handoff-1ghz_fix`` (and ``make handoff``) builds the views of release
+1.6 into ``build/grade_1ghz_fix/handoff/`` with the names of the table above,
+read back by the same sessions, the spare lists among them. Release 1.6 is a
+drop-in for release 1.5. Its outline, tiles, pins, port budgets, clock
+latency at the ports, supply and bump pattern, test interface and spare plan
+are those of release 1.5. Its layouts, netlists, parasitics and timing views
+are its own, since every level was built again.
+
+The chip sees three differences. An APB access that meets a core reset is
+carried out once, with the outcome that the interface specification gives
+by the time of ``apb_pready`` (section 3.1). The top's and the scheduler's
+scan chains hold other numbers of flip-flops, which changes which chains
+invert (section 6.1). ``bist_mode`` is timed against ``clk`` in the func and
+bist modes of the top's SDC, so the chip's budget for it (section 5.2) is
+checked at sign-off, where releases 1.0 to 1.5 held it by case analysis.
+Power at TT on the sign-off workloads is 22.4 mW for each channel, 31.1 mW
+for the scheduler and 124.8 mW for the top with its five tiles (record
+``release_1_6``), all estimates (section 8).
 
 8. Estimates
 ============

@@ -183,7 +183,7 @@ clock gate is open, and with ``scan_en`` = 1 the scan chains shift from
 the scheduler, and 24 + 12c to 35 + 12c in channel ``c``. Chain 0 holds the
 ``pclk`` domain's flip-flops and shifts on ``pclk``, and every other chain
 shifts on ``clk``, so both clocks run during shift. Each chain holds at most
-404 flip-flops. The reset synchronizers and the first stages of
+405 flip-flops. The reset synchronizers and the first stages of
 the data synchronizers are not scanned. Chains invert data. Each ``scan_out``
 bit leaves through an AND with ``scan_en``, so it is 0 whenever ``scan_en`` is
 0, as in the RTL, where it is tied low.

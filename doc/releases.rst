@@ -5,8 +5,10 @@ Antvireo-MMC releases
 Antvireo-MMC is released as commits of this repository, each at full size on
 its three levels: the top ``mmc_top``, the scheduler partition ``mmc_sched``
 and the channel partition ``mmc_chan``, which is placed four times. Releases
-1.0 and 1.1 run the core clock at 900 MHz. Releases 1.2 to 1.5 run it at
-1 GHz in the same outline, with the same pins and port budgets.
+1.0 and 1.1 run the core clock at 900 MHz. Releases 1.2 to 1.6 run it at
+1 GHz in the same outline, with the same pins and port budgets. Release 1.6
+mends three faults that releases 1.0 to 1.5 carry (section 8.1), and it is
+the release that the project builds and delivers.
 
 A release run starts from a clean checkout of the release commit with an
 empty ``build/``. ``make signoff`` builds and judges the release's
@@ -693,3 +695,105 @@ The open items of release 1.5 are those of release 1.4, with its top's
 * The channel's registers spread over 35.5 ps around their mean, against
   25.2 ps in release 1.3, since the 288 registers behind the input gates
   arrive last.
+
+8. Release 1.6
+==============
+
+8.1 Content
+-----------
+
+Release 1.6 is commit ``f1e24d0``, release 1.5 with three faults mended,
+a drop-in for release 1.5 with the same outline, tiles, pins, port budgets
+and clock plan. The faults are present in release 1.0, so every release
+from 1.0 to 1.5 carries them. They are listed below with their mends and the
+test that fails before each mend and passes after it.
+
+=====================================  ====================================  ====================================
+Fault                                  Mend                                  Test
+=====================================  ====================================  ====================================
+An APB access that meets the entry of  the register handshake is kept        bench run ``resets``, a sweep of the
+a core reset is carried out twice, or  through a core reset, so an access    reset's fall across four kinds of
+completes with its effect lost         is carried out once (interface        access
+                                       specification, section 3.1)
+Playback moves 1,020 MB/s, under the   a read's data move waits while        bench run ``long_busy``, 16 stripe
+1,200 MB/s of the interface            another is in the channel or an idle  pages at 88 us busy times
+specification, section 5, when array   die has an array command to send
+reads take 88 us                       (partition interface specification,
+                                       section 3.5)
+``bist_mode``'s path to its register   the func and bist SDC no longer hold  flat timing fails when a free input
+is timed in no sign-off mode           ``bist_mode`` by case analysis        has no timed path, and sign-off
+                                                                             times the path in both modes
+=====================================  ====================================  ====================================
+
+The RTL and bench are the release 1.5 copies with the patches of
+``fixes/``, under ``build/mmc_fix/src``. The first mend changes the top, the
+second the scheduler, and the third the top's func and bist SDC. The
+channel's RTL is that of release 1.5. Every level is laid out again as
+``GRADE=1ghz_fix`` under ``build/grade_1ghz_fix/``, on the plan of release
+1.5, with its spare cells and the top's density of 0.25. The sign-off
+configurations are ``signoff/*_1ghz_fix.toml``, which include the locked
+limits of release 1.5, and the record and playback figures now come from
+the run ``long_busy``, whose busy times are the longest that the interface
+specification, section 5, covers. Run record ``faults_1_6`` gives the causes
+and the figures before and after each mend.
+
+Releases 1.0 to 1.5 are not rebuilt, and they carry all three faults. The
+ECO of release 1.1 and the metal-only change of release 1.4 are no longer
+part of the build. Their scripts and patches stay in ``eco/`` and run at
+commit ``d0166af``, as do the builds and sign-off of releases 1.0 to 1.5.
+
+8.2 Verdicts
+------------
+
+``make signoff`` (with ``--record``, 37 minutes, building and judging
+release 1.6 alone), ``make handoff`` and ``signoff run --release`` on the
+three configurations of release 1.6 ran once each (run record
+``release_1_6``). The verdicts are listed below.
+
+============================  ========================  ======================================
+Configuration                 make signoff              Release bars
+============================  ========================  ======================================
+``mmc_chan_1ghz_fix``         SIGNOFF PASS              SIGNOFF PASS
+``mmc_sched_1ghz_fix``        SIGNOFF PASS              SIGNOFF PASS
+``mmc_top_1ghz_fix``          SIGNOFF OPEN on drc       SIGNOFF FAIL on drc alone (28 passed)
+============================  ========================  ======================================
+
+The partitions are signed off. The top is not signed off, since it is open
+on the drc ``tool:`` row alone, with 2,510 markers of rule M4.W.3, which the
+command's version 1.6d still flags, and ``make GRADE=1ghz_fix
+check-sram-vias`` stands in and passes. Every project script passes on the
+final layouts of release 1.6, and the final DEF, netlist and SPEF of every
+level are byte for byte those of the working build.
+
+8.3 Figures
+-----------
+
+The figures of release 1.6 are the README's table of targets and results.
+Those of releases 1.5 and 1.6 are compared per level in run record
+``release_1_6``.
+
+8.4 Open items
+--------------
+
+The open items of release 1.6 are those of release 1.5, with its top's
+``tool:`` row at 2,510 markers, and the items below.
+
+* A ``TABLE_DATA`` write that a core reset catches inside the table can
+  reach the macro twice, at the same field with the same data.
+* An APB reset that meets a core reset acts as a power-up, and may lose a
+  ``TABLE_DATA`` access that the core reset caught in the table. The bench
+  does not run that case.
+* Between the two ``apb_pready`` bounds of the interface specification,
+  section 3.1, either outcome is possible, and firmware reads the register
+  back.
+* In about the last 0.2 us of busy time below seven page transfers, a die's
+  status poll, timer rounding and read-array beats can delay its reuse a
+  little. 89.5 us still gave the full rate.
+* The scheduler bench fails 4 of the random seeds 15 to 100, outside the
+  committed seeds, on a status poll that comes early when a die's limit
+  runs out between two polls. Release 1.5 fails the same seeds.
+* The third ``bist_fault`` run stops on its watchdog in the four-state
+  simulator, on releases 1.5 and 1.6 alike, and passes in sign-off's
+  simulator.
+* The top's twelve bench runs take 47 to 52 s together in sign-off's
+  simulator, over its guide of 40 s.

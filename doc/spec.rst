@@ -390,7 +390,7 @@ test enable driven by ``test_mode``. The flow leaves ``test_mode`` and
 them by case analysis. Chains stay in one level and in one clock domain, and
 were planned at 400 flip-flops at most, which leaves margin under the limit of
 450. The top's ``pclk`` domain has a chain of its own (84 flip-flops), so its
-other eleven chains hold 403 or 404. Domains take their chains smallest first,
+other eleven chains hold 404 or 405 (403 or 404 before release 1.6). Domains take their chains smallest first,
 so the APB registers always form chain 0, and ``scan_in[0]`` and
 ``scan_out[0]`` are timed against ``pclk`` at 40% of its period in every mode,
 the other test ports against ``clk``. Each ``scan_out`` bit leaves its level
