@@ -118,3 +118,15 @@ Configuration           Time         Verdict
 ``mmc_top_1ghz_fix``    25 min 44 s  SIGNOFF FAIL on drc alone (2,510 markers of
                                      M4.W.3), 28 passed
 ======================  ===========  ================================================
+
+5. CI
+=====
+
+``.ci/run`` ran alone on a clean clone of commit fddb985, the release's
+documents included, with an empty HOME. It took 17 minutes 41 seconds
+(1,061 s) and exited 0. Among its steps, the bench runs of the three
+release 1.6 configurations, the two new top runs among them, passed
+(``signoff run --only lock,design,bench``), and the placed channel of
+release 1.6 was proved equal to its RTL. The clone has no locked limits
+beside it, so ``lock`` has nothing to compare there. It passes in the
+working checkout (``signoff lock``: LOCK PASS).

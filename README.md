@@ -91,7 +91,9 @@ It places every level with its checks, proves the placed channels of
 release 1.0 and of release 1.6 equal to their RTL, and runs `signoff run
 --early` on every placed level and the scan shift through every chain.
 CI leaves out the full layout of release 1.6, its coverage and mutants, and
-every check that needs a routed layout, which `make signoff` runs.
+every check that needs a routed layout, which `make signoff` runs. CI took
+17 minutes 41 seconds alone on a clean clone with an empty HOME (record
+`release_1_6`).
 
 The sign-off of the design is one command outside CI:
 
