@@ -625,13 +625,17 @@ latency at the ports, supply and bump pattern, test interface and spare plan
 are those of release 1.5. Its layouts, netlists, parasitics and timing views
 are its own, since every level was built again.
 
-The chip sees three differences. An APB access that meets a core reset is
+The chip sees four differences. An APB access that meets a core reset is
 carried out once, with the outcome that the interface specification gives
-by the time of ``apb_pready`` (section 3.1). The top's and the scheduler's
-scan chains hold other numbers of flip-flops, which changes which chains
-invert (section 6.1). ``bist_mode`` is timed against ``clk`` in the func and
-bist modes of the top's SDC, so the chip's budget for it (section 5.2) is
-checked at sign-off, where releases 1.0 to 1.5 held it by case analysis.
+by the time of ``apb_pready`` (section 3.1). A read's data move waits while
+another is in the channel, so the commands on the PHY ports come in another
+order and playback keeps 1,200 MB/s with array reads up to seven page
+transfers (interface specification, section 5). The top's and the
+scheduler's scan chains hold other numbers of flip-flops, which changes
+which chains invert (section 6.1). ``bist_mode`` is timed against ``clk`` in
+the func and bist modes of the top's SDC, so the chip's budget for it
+(section 5.2) is checked at sign-off, where releases 1.0 to 1.5 held it by
+case analysis.
 Power at TT on the sign-off workloads is 22.4 mW for each channel, 31.1 mW
 for the scheduler and 124.8 mW for the top with its five tiles (record
 ``release_1_6``), all estimates (section 8).

@@ -202,15 +202,13 @@ The dispatcher picks at most one command per lane per cycle, in this order:
 2. A status poll for a die whose busy time has run out.
 3. A read array command or an erase for an idle die whose queue head it is.
 
-From release 1.6 a read's data move (``CMD_READ_DATA`` or ``CMD_DROP_READ``)
-also waits while another read's data move is in the channel, and while an
-idle die has an array command to send or a queue head to load. The channel
-runs its commands in order, and a data move waits at the head of its queue
-for a free buffer half, so the read array of the die whose data have just
-moved then goes ahead of the next data move. In releases 1.0 to 1.5 up to
-five data moves could stand ahead of it, which delayed that die's next read
-by up to five page transfers and held playback under 1,200 MB/s at array
-read times of 80 us (specification, section 6.2).
+A read's data move (``CMD_READ_DATA`` or ``CMD_DROP_READ``) also waits
+while another read's data move is in the channel, and while an idle die has
+an array command to send or a queue head to load. The channel runs its
+commands in order, and a data move waits at the head of its queue for a free
+buffer half, so the read array of the die whose data have just moved then
+goes ahead of the next data move (specification, section 6.2). Releases 1.0
+to 1.5 lack this wait (Antvireo-MMC releases, section 8.1).
 
 A busy wait has a limit. A die that is still busy ``cfg_t_limit`` ticks after
 its command is marked dead, and its queued commands complete in order with
