@@ -34,47 +34,55 @@ include model/model.mk
 # Checks run on every landing
 # ============================================================================
 
+# Release 1.6 (GRADE=1ghz_fix) is the release that the head builds and
+# delivers. The configurations of releases 1.0 to 1.5 take lock and design
+# alone, since their builds run at commit d0166af.
+RELEASE         := 1ghz_fix
+RELEASE_CONFIGS := $(addsuffix _$(RELEASE),$(LEVELS))
+EARLIER_CONFIGS := $(LEVELS) mmc_top_fail_count $(addsuffix _1ghz,$(LEVELS)) mmc_top_1ghz_queue_pop \
+                   $(addsuffix _1ghz_spares,$(LEVELS)) $(addsuffix _1ghz_lp,$(LEVELS))
+
 # The mutants and the layout run side by side: together about 12 cores.
-test: model-test reset-x bist-rtl check-function
+test: model-test release-rtl check-function
 	$(MAKE) --no-print-directory -j 2 check-mutants check-placed
+
+# four-state reset and memory BIST on the release's RTL
+release-rtl: fix-sources
+	$(MAKE) --no-print-directory GRADE=$(RELEASE) reset-x bist-rtl
 
 check-placed:
 	$(MAKE) --no-print-directory -j 1 check-layout check-early
-	$(MAKE) --no-print-directory -j 1 scan-shift SCAN_STAGE=place
+	$(MAKE) --no-print-directory -j 1 GRADE=$(RELEASE) scan-shift SCAN_STAGE=place
 
-# lock, design description, bench runs and their coverage of each level;
-# lock, design and bench of every level of release 1.6 on its patched
-# copies (benches at period_ns=1.0); lock and design of releases 1.1 to 1.5,
-# whose RTL and benches are frozen
+# lock, design description, bench runs and their coverage of each level of
+# the release, on its patched copies (benches at period_ns=1.0)
 check-function: fail-count-sources queue-pop-sources lp-sources fix-sources
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
-	    --out $(CHECK_OUT)/$$level.function || exit 1; \
-	done
-	for config in $(addsuffix _1ghz_fix,$(LEVELS)); do \
-	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	for config in $(RELEASE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$config.function || exit 1; \
 	done
-	for config in mmc_top_fail_count $(addsuffix _1ghz,$(LEVELS)) mmc_top_1ghz_queue_pop $(addsuffix _1ghz_spares,$(LEVELS)) \
-	              $(addsuffix _1ghz_lp,$(LEVELS)); do \
+	for config in $(EARLIER_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design -j $(SIGNOFF_JOBS) \
 	    --out $(CHECK_OUT)/$$config.function || exit 1; \
 	done
 
 # mutants drawn over each level's RTL and caught by its bench
-check-mutants:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j $(SIGNOFF_JOBS) \
-	    --out $(CHECK_OUT)/$$level.mutants || exit 1; \
+check-mutants: fix-sources
+	for config in $(RELEASE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --only mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CHECK_OUT)/$$config.mutants || exit 1; \
 	done
 
-# every level placed and checked, the channel's placed netlist proved equal to
-# its RTL, and so is that of release 1.6, whose channel RTL is its own
-check-layout: flow-all equiv-mmc_chan
-	$(MAKE) --no-print-directory GRADE=1ghz_fix equiv-mmc_chan
+# every level placed and checked, and the channel's placed netlist proved
+# equal to its RTL; the floorplans come from the 900 MHz synthesis of the
+# partitions (flow/grade.mk)
+check-layout: fix-sources
+	$(MAKE) --no-print-directory synth-mmc_chan synth-mmc_sched
+	$(MAKE) --no-print-directory GRADE=$(RELEASE) flow-all equiv-mmc_chan
 
 # constraints of every mode and corner on each placed level
-check-early: $(foreach level,$(LEVELS),early-$(level))
+check-early:
+	$(MAKE) --no-print-directory GRADE=$(RELEASE) $(foreach level,$(LEVELS),early-$(level))
 
 # ============================================================================
 # Full sign-off, outside CI
@@ -92,7 +100,7 @@ GRADE_SCRIPTS  := flat-timing macro-pins-mmc_chan macro-pins-mmc_sched scan-fina
                   reset-x-final check-final check-sram-vias
 grade_configs   = $(addsuffix _$(1),$(LEVELS))
 grade_scripts   = $(addprefix $(1)-,$(GRADE_SCRIPTS))
-RELEASE_GRADES := 1ghz_fix
+RELEASE_GRADES := $(RELEASE)
 
 # $(call signoff_runs,CONFIGS,SCRIPTS): the command on each configuration,
 # partitions ahead of their top, whose levels check reads their runs, then
@@ -131,10 +139,9 @@ signoff:
 # synthesis its patched copies. Both partitions build side by
 # side, each at NUM_CORES threads, then the top on their views. signoff-NAME
 # judges the grade alone, with a summary of its own beside the other runs
-# under build/signoff. Its views go to build/grade_NAME/handoff, written and
-# read back as those of release 1.0; the folders are named here, so that a
-# call with another release's folders on its command line cannot pass them
-# on.
+# under build/signoff. Its views go to build/grade_NAME/handoff, where each
+# is written and read back; the folders are named here, so that a call with
+# other folders on its command line cannot pass them on.
 define grade_rules
 .PHONY: grade-$(1) signoff-$(1) handoff-$(1) $(call grade_scripts,$(1))
 
@@ -156,6 +163,7 @@ endef
 
 $(foreach grade,$(RELEASE_GRADES),$(eval $(call grade_rules,$(grade))))
 
-ifeq ($(GRADE)$(HANDOFF_WORK),build)
+# Without a grade, the views are those of the release alone.
+ifeq ($(GRADE),)
 handoff: $(foreach grade,$(RELEASE_GRADES),handoff-$(grade))
 endif

@@ -25,8 +25,8 @@ bist_bench_top_mmc_top   := mmc_top_tb
 
 bist_bench_mmc_chan  := tests/bist/mmc_bist_driver.sv tests/bist/mmc_chan_bist_tb.sv
 bist_bench_mmc_sched := tests/bist/mmc_bist_driver.sv tests/bist/mmc_sched_bist_tb.sv
-bist_bench_mmc_top    = $(filter-out tests/models/%,$(shell $(VERIFY_PYTHON) -c \
-  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/mmc_top.json))
+bist_bench_mmc_top    = $(filter-out %tests/models/%,$(shell $(VERIFY_PYTHON) -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/mmc_top$(DESIGN_SUFFIX).json))
 
 # $(call bist_runs,LEVEL,OUTDIR,SIMULATE): the clean pass, then a pass with a
 # stuck cell in every macro, which passes only if every collar reports it

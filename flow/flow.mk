@@ -163,6 +163,7 @@ $(B)/$(1)/floorplan.inputs: $(B)/$(1)/synth.done $(foreach block,$($(1)_PARTITIO
 	  $(call level_views,$(1),WC),$$(LAYOUT_DONT_USE),$$(call stage_results,$(1))/2_floorplan.odb)
 
 $(B)/$(1)/floorplan.done: $(B)/$(1)/floorplan.inputs
+	$(if $(GRADE),,@echo "$(1): without a grade only synthesis runs; release 1.0 is laid out at commit d0166af" >&2; exit 1)
 	rm -rf $(B)/$(1)/orfs $(B)/$(1)/floorplan
 	$$(FLOW_PYTHON) flow/floorplan.py $(1) $(B)/$(1)/floorplan --build $(FLOORPLAN_BUILD)
 	mkdir -p $$(call stage_results,$(1))
@@ -461,8 +462,8 @@ check-final: $(foreach level,$(FLOW_LEVELS),$(B)/$(level)/eco.done)
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),early-$(level))
 $(foreach level,$(FLOW_LEVELS),early-$(level)): early-%: $(B)/%/place.done
-	test -f signoff/$*.toml
-	signoff run signoff/$*.toml --early $(B)/$*/place/3_place.def $(if $($*_PARTITIONS),-D views=abstract)
+	test -f signoff/$*$(GRADE_SUFFIX).toml
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --early $(B)/$*/place/3_place.def $(if $($*_PARTITIONS),-D views=abstract)
 
 # ============================================================================
 # CI: the channel through placement, its checks and its proof

@@ -2,19 +2,21 @@
 # grade.mk : build root and clock period of a speed grade
 # ============================================================================
 
-# Releases 1.0 and 1.1 run the core clock at 900 MHz and build under build/.
-# A speed grade is the release 1.1 function built again at a shorter core
-# period, as a layout of its own:
+# A speed grade is the block built again at a shorter core period, as a
+# layout of its own, and release 1.6 is the grade 1ghz_fix:
 #
-#   make GRADE=1ghz TARGET      any target of the flow, the checks and the views
+#   make GRADE=1ghz_fix TARGET  any target of the flow, the checks and the views
 #
-# - Its levels build under build/grade_GRADE/, beside those of 1.0 and 1.1.
+# Without a grade only the synthesis runs, at 900 MHz under build/, since the
+# floorplans are computed from it; release 1.0 is laid out at commit d0166af.
+#
+# - Its levels build under build/grade_GRADE/.
 # - Every SDC takes the core period from MMC_CLK_PERIOD_PS, and 1111 ps
 #   without it, so the grade's constraints are the same files with a period
 #   setting; the partitions' SDC also take the least delay of their scan
 #   inputs from MMC_SCAN_IN_MIN_PS (0 without it). The grade's sign-off
 #   configurations set the same variables in each mode.
-# - Its sources are the patched copies of release 1.1 (make fail-count-sources).
+# - Its sources are patched copies of the frozen RTL (GRADE_SRC below).
 # - Its floorplans are computed from the 900 MHz synthesis under build/, so
 #   that the outline, the tiles, the macros and the pins are those of 1.0.
 

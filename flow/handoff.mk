@@ -145,5 +145,8 @@ $(HANDOFF_WORK)/%/handoff.done: $(HANDOFF_WORK)/%/handoff.inputs
 .PHONY: handoff $(foreach level,$(FLOW_LEVELS),handoff-$(level))
 $(foreach level,$(FLOW_LEVELS),handoff-$(level)): handoff-%: $(HANDOFF_WORK)/%/handoff.done
 
+# Without a grade, make handoff takes the release's (Makefile).
+ifneq ($(GRADE),)
 handoff: $(foreach level,$(FLOW_LEVELS),$(HANDOFF_WORK)/$(level)/handoff.done)
 	@cat $(foreach level,$(FLOW_LEVELS),$(HANDOFF_WORK)/$(level)/handoff/summary.txt)
+endif
