@@ -18,8 +18,45 @@ estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $::env(CHECK_OUT)/setup.rpt
 set setup_report [read [open $::env(CHECK_OUT)/setup.rpt]]
 puts $setup_report
-set unconstrained [regexp -all -line {^Warning: There (is|are) [0-9]+ (unconstrained|unclocked)} $setup_report]
-puts "CHECK constraints [expr {$unconstrained == 0 ? "PASS" : "FAIL"}]"
+
+# A spare flip-flop's clock is tied off (specification, section 8.6), so
+# its clock pin is listed as unclocked and is not counted here.
+proc tied_spare_clock {pin_name} {
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  if {![regexp {^spare_[0-9]+_dffr?$} $inst_name]} { return 0 }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { return 0 }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+set unconstrained 0
+set spare_clocks 0
+set unclocked_count 0
+set unclocked_listed 0
+set listing 0
+foreach line [split $setup_report "\n"] {
+  if {[regexp {^Warning: There (?:is|are) ([0-9]+) unclocked register} $line -> count]} {
+    incr unclocked_count $count
+    set listing 1
+  } elseif {[regexp {^Warning: There (is|are) [0-9]+ (unconstrained|unclocked)} $line]} {
+    incr unconstrained
+    set listing 0
+  } elseif {$listing && [regexp {^  (\S+)$} $line -> pin_name]} {
+    incr unclocked_listed
+    if {[tied_spare_clock $pin_name]} { incr spare_clocks } else { incr unconstrained }
+  } else {
+    set listing 0
+  }
+}
+
+# a listing that was not read in full fails
+if {$unclocked_listed != $unclocked_count} { incr unconstrained }
+puts "CHECK constraints [expr {$unconstrained == 0 ? "PASS" : "FAIL"}] ($spare_clocks tied spare clock pins)"
 
 # ============================================================================
 # Placement and macros
