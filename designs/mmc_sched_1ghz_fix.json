@@ -29,8 +29,8 @@
   "bench": {
     "top": "mmc_sched_tb",
     "files": [
-      "tests/models/ICGx1_ASAP7_75t_R.sv",
-      "tests/mmc_sched_tb.sv"
+      "build/mmc_fix/src/tests/models/ICGx1_ASAP7_75t_R.sv",
+      "build/mmc_fix/src/tests/mmc_sched_tb.sv"
     ],
     "inc": [],
     "data": [],
