@@ -7,8 +7,10 @@ second review later worked further cases through it. Each finding below is a
 failing case, with its severity, the fix now in the specification, and the
 test or run that covers it. T is one page transfer, about 11,540 core cycles.
 The column "Where it ran" names where the covering test or run was last run:
-"CI bench" is sign-off's bench check on the RTL of each level in ``make test``
-on every landing; "sign-off gatesim" is the same bench runs on the
+"CI bench" is sign-off's bench check in ``make test`` on every landing, on the
+RTL and bench of each level of release 1.6, whose top bench runs
+``r4_core_reset`` and ``r5_resets`` as the first parts of its run
+``resets``; "sign-off gatesim" is the same bench runs on the
 synthesized and final netlists in the whole sign-off runs; ``make model``
 runs the protocol models outside CI; the other names are run records in
 ``runs/``.

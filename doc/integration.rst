@@ -7,17 +7,18 @@ ASAP7. It holds the top level and five hardened tiles, four channel
 partitions (``mmc_chan``) and one scheduler partition (``mmc_sched``), with
 24 SRAM macros inside the tiles. The chip sees a rectangle with signal pins
 on its north, west and south edges, supply pins on M9, two clocks (``clk``
-at 900 MHz and ``pclk`` at 100 MHz, asynchronous to each other) and two
-active-low resets. The ports and registers are specified in
+at 1 GHz, 900 MHz in releases 1.0 and 1.1, and ``pclk`` at 100 MHz,
+asynchronous to each other) and two active-low resets. The ports and registers are specified in
 ``doc/interface.rst``, and the design in ``doc/spec.rst``.
 
-Measured figures come from the final databases of release 1.0 (commit
-``33bb48e``, record ``release_1_0``). Each stands once in this document, with
+The chip takes release 1.6 (commit ``f1e24d0``, record ``release_1_6``),
+whose views ``make handoff`` builds (section 7). Sections 1 to 6 describe the
+block as release 1.0 built it, with measured figures from its final
+databases (commit ``33bb48e``, record ``release_1_0``). Sections 7.1 to 7.6
+give what each later release changes for the chip, and release 1.6 carries
+every one of those changes. Each figure stands once in this document, with
 the run record in ``runs/`` that gives it. The block is not signed off at the
-top (section 9). Release 1.1 changes the top by an ECO that adds
-``STATUS.FAIL_COUNT`` and leaves the outline, pins, placement, clock tree and
-partitions of release 1.0 as they are (section 7.1, record
-``fail_count_eco``).
+top (section 9).
 
 1. Outline
 ==========
@@ -450,10 +451,11 @@ Target                  Run
 7. Hand-off files
 =================
 
-``make handoff`` builds the files below for each level into
-``build/handoff/LEVEL/``, where LEVEL is ``mmc_top``, ``mmc_chan`` or
-``mmc_sched``. The chip takes those of ``mmc_top``. Those of the partitions
-serve a flat check of the top or a change of a tile.
+``make handoff`` builds the files below for each level of release 1.6 into
+``build/grade_1ghz_fix/handoff/LEVEL/``, where LEVEL is ``mmc_top``,
+``mmc_chan`` or ``mmc_sched``. The chip takes those of ``mmc_top``. Those of
+the partitions serve a flat check of the top or a change of a tile. Section
+7.6 gives what the chip sees changed from release 1.5.
 
 ===============================  ==========================================================
 File                             Content
@@ -489,23 +491,28 @@ nearest the mean clock arrival, which a procedure of the sign-off command
 (``/opt/signoff/sdc.tcl``) finds. The hand-off SDCs are written out by the
 timer with that register named, so they read without the sign-off command.
 
+Releases 1.0 to 1.5 carry the faults that release 1.6 mends (Antvireo-MMC
+releases, section 8.1). Their views are built at commit ``d0166af``, where
+``make handoff`` writes those of release 1.0 into ``build/handoff/LEVEL/``
+and those of the later releases as sections 7.1 to 7.5 give.
+
 7.1 Release 1.1 views
 ---------------------
 
-``make handoff-fail-count`` builds the views of release 1.1 into
-``build/handoff-1.1/``. Those of ``mmc_top`` are written from the ECO's
-database (``build/mmc_top_fail_count/eco/``) in the same way and with the
-same names as in the table above, and are read back by the same sessions.
-Those of ``mmc_chan`` and ``mmc_sched`` are copies of the release 1.0 views,
-since the ECO leaves the partitions as they are. The LEF, pins and outline of
-``mmc_top`` equal those of release 1.0, and its Liberty views have the same
-pins and arcs, since the added cells lie between internal registers. Its
-netlist, SPEF and GDS hold the 32 added cells and their wires.
+At commit ``d0166af``, ``make handoff-fail-count`` builds the views of
+release 1.1 into ``build/handoff-1.1/``. Those of ``mmc_top`` are written
+from the ECO's database (``build/mmc_top_fail_count/eco/``) in the same way
+and with the same names as in the table above, and are read back by the same
+sessions. Those of ``mmc_chan`` and ``mmc_sched`` are copies of the release
+1.0 views, since the ECO leaves the partitions as they are. The LEF, pins and
+outline of ``mmc_top`` equal those of release 1.0, and its Liberty views have
+the same pins and arcs, since the added cells lie between internal registers.
+Its netlist, SPEF and GDS hold the 32 added cells and their wires.
 
 7.2 1 GHz grade views
 ---------------------
 
-``make handoff-1ghz`` (and ``make handoff``) builds the views of the 1 GHz
+At commit ``d0166af``, ``make handoff-1ghz`` builds the views of the 1 GHz
 speed grade (specification, section 8.5) into ``build/grade_1ghz/handoff/``,
 one folder per level, with the same names as in the table above, written from
 the grade's own layouts (``build/grade_1ghz/LEVEL/eco/``) and read back by
@@ -531,7 +538,7 @@ follows.
 7.3 Release 1.3 views and spare cells
 -------------------------------------
 
-``make handoff-1ghz_spares`` (and ``make handoff``) builds the views of
+At commit ``d0166af``, ``make handoff-1ghz_spares`` builds the views of
 release 1.3, the 1 GHz grade with spare cells (specification, section 8.6),
 into ``build/grade_1ghz_spares/handoff/`` with the names of the table above,
 read back by the same sessions. Outline, pins, clocks, timing views and port
@@ -558,7 +565,7 @@ chain.
 7.4 Release 1.4 views
 ---------------------
 
-``make handoff-queue-pop`` (and ``make handoff``) builds the views of release
+At commit ``d0166af``, ``make handoff-queue-pop`` builds the views of release
 1.4 into ``build/mmc_top_queue_pop/handoff/`` with the names of the table
 above, read back by the same sessions. Those of ``mmc_top`` are written from
 the ECO's database (``build/mmc_top_queue_pop/eco/``), and those of the
@@ -581,7 +588,7 @@ neighbour, and kept every timing target (run record ``queue_pop_eco``).
 7.5 Release 1.5 views and power
 -------------------------------
 
-``make handoff-1ghz_lp`` (and ``make handoff``) builds the views of release
+At commit ``d0166af``, ``make handoff-1ghz_lp`` builds the views of release
 1.5 into ``build/grade_1ghz_lp/handoff/`` with the names of the table above,
 read back by the same sessions, the spare lists among them. Release 1.5 is a
 drop-in for release 1.4. Its outline, tiles, pins, port budgets, clock
@@ -617,10 +624,8 @@ netlist, not a constant clock on their pins.
 7.6 Release 1.6 views
 ---------------------
 
-``make handoff-1ghz_fix`` (and ``make handoff``) builds the views of release
-1.6 into ``build/grade_1ghz_fix/handoff/`` with the names of the table above,
-read back by the same sessions, the spare lists among them. Release 1.6 is a
-drop-in for release 1.5. Its outline, tiles, pins, port budgets, clock
+The views of section 7 are those of release 1.6, each level's spare list
+(section 7.3) among them. Release 1.6 is a drop-in for release 1.5. Its outline, tiles, pins, port budgets, clock
 latency at the ports, supply and bump pattern, test interface and spare plan
 are those of release 1.5. Its layouts, netlists, parasitics and timing views
 are its own, since every level was built again.

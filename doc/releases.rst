@@ -8,7 +8,8 @@ and the channel partition ``mmc_chan``, which is placed four times. Releases
 1.0 and 1.1 run the core clock at 900 MHz. Releases 1.2 to 1.6 run it at
 1 GHz in the same outline, with the same pins and port budgets. Release 1.6
 mends three faults that releases 1.0 to 1.5 carry (section 8.1), and it is
-the release that the project builds and delivers.
+the release that the project builds and delivers. The head builds, checks
+and hands off release 1.6 alone (section 8.1).
 
 A release run starts from a clean checkout of the release commit with an
 empty ``build/``. ``make signoff`` builds and judges the release's
@@ -738,9 +739,15 @@ specification, section 5, covers. Run record ``faults_1_6`` gives the causes
 and the figures before and after each mend.
 
 Releases 1.0 to 1.5 are not rebuilt, and they carry all three faults. The
-ECO of release 1.1 and the metal-only change of release 1.4 are no longer
-part of the build. Their scripts and patches stay in ``eco/`` and run at
-commit ``d0166af``, as do the builds and sign-off of releases 1.0 to 1.5.
+head neither builds nor hands off any of them, and CI takes their sign-off
+configurations through lock and design alone. Their layouts, views, ECOs
+and sign-off run at commit ``d0166af``, where ``make final-LEVEL`` lays out
+release 1.0, ``make handoff`` writes the views of releases 1.0 to 1.5, and
+the ECO scripts and patches of releases 1.1 and 1.4 run. Those scripts and
+patches stay in ``eco/``, outside the build and CI. At the head, ``rtl/``
+holds the frozen RTL to which the patches of releases 1.1 to 1.6 apply, and
+only its synthesis at 900 MHz, from which the floorplans are computed, runs
+without a grade (run record ``head_1_6``).
 
 8.2 Verdicts
 ------------
@@ -797,3 +804,10 @@ The open items of release 1.6 are those of release 1.5, with its top's
   simulator.
 * The top's twelve bench runs take 47 to 52 s together in sign-off's
   simulator, over its guide of 40 s.
+* The bench of release 1.6 as released left 17 mutant survivors, one of
+  which, lane 3's ``read_returned`` stuck at 1, shows at the scheduler's
+  ports. From commit ``2511270`` the scheduler bench holds each lane to one
+  read data move in the channel and catches it. The 16 left each have a
+  written argument, none proved, and the rule's second half, that a read
+  data move also waits for an idle die's array command, is not checked (run
+  record ``head_1_6``).

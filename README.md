@@ -55,8 +55,9 @@ The RTL is frozen at commit 1cca155, and from there an RTL change needs a
 reason from a report, a review or a failing test. Each release listed below
 was built and judged once from a clean checkout with an empty `build/`, and
 [doc/releases.rst](doc/releases.rst) gives its detail. Release 1.6 is the
-release that the project builds and delivers. Releases 1.0 to 1.5 are not
-rebuilt, and each carries the three faults that release 1.6 mends: an APB
+release that the project builds, checks and delivers, and the head builds
+no other. Releases 1.0 to 1.5 are not rebuilt, and each carries the three
+faults that release 1.6 mends: an APB
 access carried out twice across a core reset, playback under 1,200 MB/s
 with array reads near seven page transfers, and `bist_mode` untimed in
 sign-off (section 8 of the releases document).
@@ -71,10 +72,14 @@ sign-off (section 8 of the releases document).
 | 1.5 | 4d19709 | 1.4's function built again with gated SRAM clocks, 31% less power, a drop-in for 1.4 | partitions signed off, top OPEN on its drc `tool:` row | carries all three | `release_1_5` |
 | 1.6 | f1e24d0 | 1.5 with the three faults mended, a drop-in for 1.5 | partitions signed off, top OPEN on its drc `tool:` row | mends them | `release_1_6` |
 
-The builds, ECOs and sign-off of releases 1.0 to 1.5 run at commit d0166af,
-where `make signoff` builds releases 1.3 to 1.5 and the ECO scripts of
-releases 1.1 and 1.4 (`eco/`) run. Those scripts and patches stay in the
-tree, outside the build and CI.
+The builds, hand-off views, ECOs and sign-off of releases 1.0 to 1.5 run
+at commit d0166af, where `make final-LEVEL` lays out release 1.0, `make
+handoff` writes the views of releases 1.0 to 1.5, `make signoff` builds
+releases 1.3 to 1.5 and the ECO scripts of releases 1.1 and 1.4 (`eco/`)
+run. Those scripts and patches stay in the tree, outside the build and CI.
+At the head, `rtl/` holds the frozen RTL to which the patches of releases
+1.1 to 1.6 apply, and its synthesis at 900 MHz, from which the floorplans
+are computed, is the only step that runs without a grade.
 
 ## Using the repository
 
@@ -82,18 +87,16 @@ The checks that CI runs (`.ci/run`) are one command:
 
     make test
 
-It runs the reference model's tests, the four-state reset check and the
-memory BIST on the RTL, `signoff run --only lock,design,bench,coverage` and
-`--only mutants` at every level, `--only lock,design,bench` on the three
-configurations of release 1.6, whose RTL is its own (benches at
-`period_ns=1.0`), and `--only lock,design` on those of releases 1.1 to 1.5.
-It places every level with its checks, proves the placed channels of
-release 1.0 and of release 1.6 equal to their RTL, and runs `signoff run
---early` on every placed level and the scan shift through every chain.
-CI leaves out the full layout of release 1.6, its coverage and mutants, and
-every check that needs a routed layout, which `make signoff` runs. CI took
-17 minutes 41 seconds alone on a clean clone with an empty HOME (record
-`release_1_6`).
+It runs the reference model's tests, and the four-state reset check and the
+memory BIST on the RTL of release 1.6. It runs `signoff run --only
+lock,design,bench,coverage` and `--only mutants` on the three configurations
+of release 1.6 (benches at `period_ns=1.0`), and `--only lock,design` on
+those of releases 1.0 to 1.5. It places every level of release 1.6 with its
+checks, proves the placed channel equal to its RTL, and runs `signoff run
+--early` on every placed level and the scan shift through every chain. CI
+leaves out every check that needs a routed layout, which `make signoff`
+runs. CI took 17 minutes 12 seconds alone on a clean clone with an empty
+HOME (record `head_1_6`).
 
 The sign-off of the design is one command outside CI:
 
@@ -111,11 +114,10 @@ release run adds `SIGNOFF_FLAGS=--record`, which writes the figures to
 `release_1_6`).
 
 `make handoff` writes the hand-off views of release 1.6 under
-`build/grade_1ghz_fix/handoff`, and those of the frozen RTL of release 1.0
-at 900 MHz under `build/handoff`, and reads each back
-([doc/integration.rst](doc/integration.rst), section 7). Single steps are
-targets of their own, taken with `GRADE=1ghz_fix`, such as `make
-final-LEVEL`, `flat-timing`, `scan-final`, `check-sram-vias`,
+`build/grade_1ghz_fix/handoff/LEVEL`, and reads each back. The chip takes
+those of `mmc_top` ([doc/integration.rst](doc/integration.rst), section 7).
+Single steps are targets of their own, taken with `GRADE=1ghz_fix`, such as
+`make final-LEVEL`, `flat-timing`, `scan-final`, `check-sram-vias`,
 `power-estimate-LEVEL` (power before routing) and `picture-readme`, and
 `model` runs the protocol models. `make fix-sources` writes the release 1.6
 sources, release 1.5's copies with the patches of `fixes/`
@@ -129,8 +131,14 @@ them per release.
 - The top's drc `tool:` row at every release, described below (2,792
   markers at 1.0 and 1.1, 2,370 at 1.2, 2,436 at 1.3 and 1.4, 2,362 at 1.5,
   2,510 at 1.6, records `release_1_0` to `release_1_6`).
-- 16 mutant survivors of the release 1.0 benches, each with a written
-  argument that no port shows it, none proved (record `mutants_second`).
+- 16 mutant survivors of the release 1.6 benches (8 in the channel, 2 in
+  the scheduler, 6 at the top), each with a written argument that no port
+  shows it under the inputs that the specifications allow, none proved
+  (records `head_1_6` and `mutants_second`).
+- The scheduler bench checks that a lane holds one read data move in the
+  channel at a time, but not that a read data move also waits for an idle
+  die's array command (partition interface specification, section 3.5,
+  record `head_1_6`).
 - The top's global route overflow after repair, with no violation after
   detailed routing (100 tracks at 1.0, record `route_third`, 71 at 1.3,
   record `release_1_3`, 126 at 1.5, record `low_power`, and 108 at 1.6,
