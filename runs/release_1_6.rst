@@ -100,7 +100,7 @@ of release 1.0 under ``build/handoff/``, which it builds from the frozen RTL
 at 900 MHz. Each of the 23 read-back items of release 1.6 passed, among
 them::
 
-    HANDOFF mmc_top   netlist  PASS  linked at SS, TT, FF; 15926 cells, 474 ports, 0 physical cells without timing
+    HANDOFF mmc_top   netlist  PASS  linked at SS, TT, FF; 16809 cells, 474 ports, 0 physical cells without timing
     HANDOFF mmc_top   sdc      PASS  func, bist, shift read without warnings; clocks clk,pclk
 
 4. Release bars

@@ -109,6 +109,13 @@ release 1.6    mmc_chan    sign-off        +20.2 ps                0           +
 release 1.6    mmc_sched   sign-off        +21.1 ps                0           +6.2 ps   4 tracks      0      31.06 mW, goal 33.6         release_1_6
 release 1.6    mmc_top     sign-off        +28.7 ps                0           +7.1 ps   108 tracks    2,510  124.77 mW, goal 144.6       release_1_6
 release 1.6    all levels  flat timing     +33.34 ps               0           +7.67 ps  none          none   insertion 499.3, skew 78.6  release_1_6
+CI 5c2eca5     mmc_chan    placement       -9.7 ps (estimate)      -9.7 ps     none      none          none   check FAIL, 44 spare pins   head_1_6
+CI 0ae4817     mmc_chan    placement       -9.7 ps (estimate)      -9.7 ps     none      none          none   check PASS, 44 spare pins   head_1_6
+CI 0ae4817     mmc_sched   placement       -7.0 ps (estimate)      -18.2 ps    none      none          none   check PASS, 50 spare pins   head_1_6
+CI 0ae4817     mmc_top     placement       -100.3 ps (estimate)    -857.7 ps   none      none          none   check PASS, 36 spare pins   head_1_6
+head 2511270   mmc_chan    sign-off        +20.2 ps                0           +6.7 ps   5 tracks      0      as release 1.6, PASS        head_1_6
+head 2511270   mmc_sched   sign-off        +21.1 ps                0           +6.2 ps   4 tracks      0      as release 1.6, PASS        head_1_6
+head 2511270   mmc_top     sign-off        +28.7 ps                0           +7.1 ps   108 tracks    2,510  as release 1.6, OPEN        head_1_6
 =============  ==========  ==============  ======================  ==========  ========  ============  =====  ==========================  ==============
 
 The records are listed below.
@@ -190,4 +197,7 @@ faults_1_6         release 1.6: the three faults of releases 1.0 to 1.5, their
 release_1_6        the release 1.6 run from a clean checkout: sign-off, hand-off
                    views, release bars, CI alone, and the table of releases
                    1.5 and 1.6 per level
+head_1_6           the head builds, checks and hands off release 1.6 alone: CI,
+                   the placed check with spares, the mutant survivors of
+                   release 1.6, and sign-off and hand-off at the head
 =================  ==============================================================
