@@ -87,8 +87,11 @@ placed netlist was proved equal to its RTL, and ``signoff run --early``
 passed on every placed level. The clone has no locked limits beside it, so
 ``lock`` has nothing to compare there.
 
-The scheduler bench check of commit 2511270 adds no run, and its twelve
-runs took 16 s together in that CI run.
+The scheduler bench check of commit 2511270 adds no run. CI ran again
+alone on a clean clone of commit df93c3a, which holds it and this record's
+first version. It took 19 minutes 33 seconds (1,173 s) and exited 0, the
+top's mutants taking 673 s of it against 551 s before, with the same
+verdicts.
 
 3. Tests of the change
 ======================

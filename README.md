@@ -95,7 +95,7 @@ those of releases 1.0 to 1.5. It places every level of release 1.6 with its
 checks, proves the placed channel equal to its RTL, and runs `signoff run
 --early` on every placed level and the scan shift through every chain. CI
 leaves out every check that needs a routed layout, which `make signoff`
-runs. CI took 17 minutes 12 seconds alone on a clean clone with an empty
+runs. CI took 19 minutes 33 seconds alone on a clean clone with an empty
 HOME (record `head_1_6`).
 
 The sign-off of the design is one command outside CI:
